@@ -1,7 +1,18 @@
 {
   "top": "rbm_bank",
   "files": [
-    "rtl/rbm_pkg.sv"
+    "rtl/rbm_pkg.sv",
+    "rtl/rbm_secded_pkg.sv",
+    "rtl/rbm_sram_256x64.sv",
+    "rtl/rbm_clock_gate.sv",
+    "rtl/rbm_secded_enc.sv",
+    "rtl/rbm_secded_dec.sv",
+    "rtl/rbm_bank_slot_decode.sv",
+    "rtl/rbm_bank_table.sv",
+    "rtl/rbm_bank_freelist.sv",
+    "rtl/rbm_bank_free.sv",
+    "rtl/rbm_bank_store.sv",
+    "rtl/rbm_bank.sv"
   ],
   "inc": [],
   "clocks": [
