@@ -14,6 +14,29 @@ synth = "build/rbm_bank/$variant/1_synth.v"
 odb   = "build/rbm_bank/$variant/6_final.odb"
 gds   = "build/rbm_bank/$variant/6_final.gds"
 
+# Port budgets of the partition, derived in the specification (Floorplan, partition ports)
+[[timing.port]]
+name      = ["above_wm", "avail"]
+modes     = ["func"]
+output_ns = [0.0, 0.80]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name   = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

@@ -40,4 +40,4 @@ reason = "scan flops are swapped after floorplan and stitched after global place
 name = "rbm_bank"
 lef  = "build/rbm_bank/$variant/views/rbm_bank.lef"
 gds  = "build/rbm_bank/$variant/6_final.gds"
-lib  = { slow = "build/rbm_bank/$variant/views/rbm_bank_slow.lib", fast = "build/rbm_bank/$variant/views/rbm_bank_fast.lib" }
+lib  = { slow = "build/rbm_bank/$variant/views/rbm_bank_slow.lib", typical = "build/rbm_bank/$variant/views/rbm_bank_typical.lib", fast = "build/rbm_bank/$variant/views/rbm_bank_fast.lib" }

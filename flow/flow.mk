@@ -1,0 +1,190 @@
+# ============================================================================
+# flow.mk : synthesis and placement of the bank and the top
+# ============================================================================
+
+# Every stage runs through stage.sh, which redoes it when the content of an
+# input or the command changed, never for a newer date alone.
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+VARIANT   ?= base
+
+STAGE    := flow/scripts/stage.sh
+OPENROAD := openroad -no_init -exit
+TCL      := flow/tcl
+BANK     := build/rbm_bank/$(VARIANT)
+TOP      := build/rbm_top/$(VARIANT)
+BANK_LIB := $(BANK)/views/rbm_bank_slow.lib
+
+export THREADS FLOW_HOME
+
+.PHONY: bank-synth bank-floorplan bank-macros bank-pdn bank-scan bank-global-place \
+        bank-place bank-views top-synth top-floorplan top-macros top-pdn top-scan \
+        top-global-place top-place trial-revised ci-flow
+
+# ----------------------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------------------
+# $(call openroad_stage,LEVEL,STAGE,SCRIPT,INPUTS)
+define openroad_stage
+	RBM_LEVEL=$(1) RBM_VARIANT=$(VARIANT) RBM_BUILD=build/$(1)/$(VARIANT) \
+	$(STAGE) build/$(1)/$(VARIANT)/stamps/$(2) build/$(1)/$(VARIANT)/logs/$(2).log \
+	  $(TCL)/common.tcl $(TCL)/$(3).tcl flow/sdc/$(1).sdc $(4) -- $(OPENROAD) $(TCL)/$(3).tcl
+endef
+
+# $(call shift_check,LEVEL,STAGE): the shift-mode SDC read on a stage's database
+define shift_check
+	RBM_LEVEL=$(1) RBM_VARIANT=$(VARIANT) RBM_BUILD=build/$(1)/$(VARIANT) RBM_STAGE=$(2) RBM_CHECK_MODE=shift \
+	$(STAGE) build/$(1)/$(VARIANT)/stamps/$(2)_shift_sdc build/$(1)/$(VARIANT)/logs/$(2)_shift_sdc.log \
+	  $(TCL)/common.tcl $(TCL)/sdc_check.tcl flow/sdc/$(1).sdc build/$(1)/$(VARIANT)/$(2).odb -- \
+	  $(OPENROAD) $(TCL)/sdc_check.tcl
+endef
+
+# $(call image,LEVEL,STAGE)
+define image
+	RBM_LEVEL=$(1) RBM_VARIANT=$(VARIANT) RBM_BUILD=build/$(1)/$(VARIANT) RBM_STAGE=$(2) \
+	QT_QPA_PLATFORM=offscreen \
+	$(STAGE) build/$(1)/$(VARIANT)/stamps/$(2)_image build/$(1)/$(VARIANT)/logs/$(2)_image.log \
+	  $(TCL)/common.tcl $(TCL)/image.tcl build/$(1)/$(VARIANT)/$(2).odb -- $(OPENROAD) $(TCL)/image.tcl
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Both outlines use the base netlist: the revised one changes placement only.
+# The file lists come from the design JSON unless given on the command line.
+BANK_RTL ?= $(shell python3 flow/scripts/design_files.py rbm_bank)
+TOP_RTL  ?= $(shell python3 flow/scripts/design_files.py rbm_top rbm_bank)
+SYNTH_TOOLS := flow/scripts/synth.sh flow/scripts/synth_report.py flow/scripts/design_files.py
+
+ifeq ($(VARIANT),base)
+bank-synth:
+	$(if $(BANK_RTL),,$(error no RTL file list for rbm_bank))
+	$(STAGE) $(BANK)/stamps/1_synth $(BANK)/logs/1_synth.log \
+	  $(BANK_RTL) flow/rbm_bank/config.mk flow/sdc/rbm_bank.sdc $(SYNTH_TOOLS) -- \
+	  flow/scripts/synth.sh rbm_bank $(BANK) RTL_FILES="$(BANK_RTL)"
+else
+bank-synth:
+	$(MAKE) VARIANT=base bank-synth
+	$(STAGE) $(BANK)/stamps/1_synth $(BANK)/logs/1_synth.log build/rbm_bank/base/1_synth.v -- \
+	  flow/scripts/copy_synth.sh build/rbm_bank/base $(BANK)
+endif
+
+# The bank enters as a black box: a port-only module from its abstract, and
+# its base views for the netlist database
+ifeq ($(VARIANT),base)
+top-synth: bank-views
+	$(if $(TOP_RTL),,$(error no RTL file list for rbm_top))
+	mkdir -p $(TOP)
+	python3 flow/scripts/port_stub.py $(BANK)/views/rbm_bank.lef rbm_bank > $(TOP)/rbm_bank_ports.sv.new
+	cmp -s $(TOP)/rbm_bank_ports.sv.new $(TOP)/rbm_bank_ports.sv || mv $(TOP)/rbm_bank_ports.sv.new $(TOP)/rbm_bank_ports.sv
+	rm -f $(TOP)/rbm_bank_ports.sv.new
+	$(STAGE) $(TOP)/stamps/1_synth $(TOP)/logs/1_synth.log \
+	  $(TOP_RTL) $(TOP)/rbm_bank_ports.sv flow/rbm_top/config.mk flow/sdc/rbm_top.sdc $(SYNTH_TOOLS) \
+	  flow/scripts/port_stub.py -- \
+	  flow/scripts/synth.sh rbm_top $(TOP) BANK_VIEWS=$(abspath $(BANK)/views) \
+	    RTL_FILES="$(TOP_RTL) $(abspath $(TOP)/rbm_bank_ports.sv)"
+else
+top-synth:
+	$(MAKE) VARIANT=base top-synth
+	$(STAGE) $(TOP)/stamps/1_synth $(TOP)/logs/1_synth.log build/rbm_top/base/1_synth.v -- \
+	  flow/scripts/copy_synth.sh build/rbm_top/base $(TOP)
+endif
+
+# ----------------------------------------------------------------------------
+# Bank partition
+# ----------------------------------------------------------------------------
+bank-floorplan: bank-synth
+	$(call openroad_stage,rbm_bank,2_1_floorplan,floorplan,$(BANK)/1_synth.v)
+
+bank-macros: bank-floorplan
+	$(call openroad_stage,rbm_bank,2_2_macros,macros,$(BANK)/2_1_floorplan.odb)
+
+bank-pdn: bank-macros
+	$(call openroad_stage,rbm_bank,2_3_pdn,pdn,$(BANK)/2_2_macros.odb)
+
+bank-scan: bank-pdn
+	$(call openroad_stage,rbm_bank,2_4_scan,scan_swap,$(BANK)/2_3_pdn.odb)
+
+bank-global-place: bank-scan
+	$(call openroad_stage,rbm_bank,3_1_global_place,place_global,$(BANK)/2_4_scan.odb \
+	  $(TCL)/scan_stitch.tcl $(TCL)/checks.tcl)
+	$(call shift_check,rbm_bank,3_1_global_place)
+
+bank-place: bank-global-place
+	$(call openroad_stage,rbm_bank,3_place,place,$(BANK)/3_1_global_place.odb $(TCL)/checks.tcl)
+	$(call image,rbm_bank,3_place)
+
+# One session a view, from the placed bank
+bank-views: bank-place
+	$(call bank_view,lef)
+	$(call bank_view,slow)
+	$(call bank_view,typical)
+	$(call bank_view,fast)
+
+# $(call bank_view,VIEW)
+define bank_view
+	RBM_LEVEL=rbm_bank RBM_VARIANT=$(VARIANT) RBM_BUILD=$(BANK) RBM_VIEW=$(1) RBM_STAGE=3_place \
+	$(STAGE) $(BANK)/stamps/views_$(1) $(BANK)/logs/views_$(1).log \
+	  $(TCL)/common.tcl $(TCL)/views.tcl flow/sdc/rbm_bank.sdc $(BANK)/3_place.odb -- \
+	  $(OPENROAD) $(TCL)/views.tcl
+endef
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+top-floorplan: top-synth bank-views
+	$(call openroad_stage,rbm_top,2_1_floorplan,floorplan,$(TOP)/1_synth.v $(BANK)/views/rbm_bank.lef $(BANK_LIB))
+
+top-macros: top-floorplan
+	$(call openroad_stage,rbm_top,2_2_macros,macros,$(TOP)/2_1_floorplan.odb $(BANK_LIB))
+
+top-pdn: top-macros
+	$(call openroad_stage,rbm_top,2_3_pdn,pdn,$(TOP)/2_2_macros.odb $(BANK_LIB))
+
+top-scan: top-pdn
+	$(call openroad_stage,rbm_top,2_4_scan,scan_swap,$(TOP)/2_3_pdn.odb $(BANK_LIB))
+
+top-global-place: top-scan
+	$(call openroad_stage,rbm_top,3_1_global_place,place_global,$(TOP)/2_4_scan.odb $(BANK_LIB) \
+	  $(TCL)/scan_stitch.tcl $(TCL)/checks.tcl)
+	$(call shift_check,rbm_top,3_1_global_place)
+
+top-place: top-global-place
+	$(call openroad_stage,rbm_top,3_place,place,$(TOP)/3_1_global_place.odb $(BANK_LIB) $(TCL)/checks.tcl)
+	$(call image,rbm_top,3_place)
+
+# ----------------------------------------------------------------------------
+# Revised outline trial
+# ----------------------------------------------------------------------------
+# Floorplan, SRAMs, grid and pins of both levels in the revised outline, the
+# top on the placed revised bank. pin_compare.py then holds the west, east
+# and north pins and the keep-out to their base chip coordinates.
+.PHONY: trial-image
+trial-revised:
+	$(MAKE) VARIANT=base top-floorplan
+	$(MAKE) VARIANT=revised top-pdn trial-image
+	python3 flow/scripts/pin_compare.py build/rbm_top/base/reports build/rbm_top/revised/reports \
+	  > build/rbm_top/revised/reports/pin_compare.rpt; \
+	  status=$$?; cat build/rbm_top/revised/reports/pin_compare.rpt; exit $$status
+
+trial-image:
+	$(call image,rbm_top,2_3_pdn)
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+# Bank synthesis through global placement; that stage fails on an
+# unconstrained endpoint, an unmatched constraint, an illegal macro or an
+# unconnected supply.
+ci-flow:
+	$(MAKE) VARIANT=base bank-global-place
+	$(MAKE) VARIANT=base flow-faults
+
+# Each stage check fails once on an injected fault
+.PHONY: flow-faults
+flow-faults: bank-global-place
+	RBM_LEVEL=rbm_bank RBM_VARIANT=$(VARIANT) RBM_BUILD=$(BANK) RBM_STAGE=3_1_global_place \
+	$(STAGE) $(BANK)/stamps/check_faults $(BANK)/logs/check_faults.log \
+	  $(TCL)/common.tcl $(TCL)/checks.tcl $(TCL)/check_faults.tcl flow/sdc/rbm_bank.sdc \
+	  $(BANK)/3_1_global_place.odb -- $(OPENROAD) $(TCL)/check_faults.tcl

@@ -1,0 +1,276 @@
+# ============================================================================
+# common.tcl : libraries, outlines and procedures of every flow stage
+# ============================================================================
+
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+set level    $::env(RBM_LEVEL)
+set variant  $::env(RBM_VARIANT)
+set build    $::env(RBM_BUILD)
+set flow_dir [file normalize [file dirname [info script]]/..]
+set platform /opt/orfs/flow/platforms/asap7
+file mkdir $build/reports
+
+if {$level ni {rbm_bank rbm_top} || $variant ni {base revised}} {
+  error "common.tcl: unknown level '$level' or variant '$variant'"
+}
+
+# Largest multiple of pitch not above value, as um
+proc snap {value pitch} {
+  return [expr {floor($value / $pitch + 1e-9) * $pitch}]
+}
+
+# ----------------------------------------------------------------------------
+# Outlines (um)
+# ----------------------------------------------------------------------------
+# The revised outline drops the south 0.15H strip of the top and is drawn
+# from its own origin, so every revised top coordinate is the base one less
+# chip_shift in y. 0.15H = 34.56 um is a whole number of M4 and M6 pitches
+# and of rows.
+set top_width    368.64
+set top_height   230.4
+set chip_shift   [expr {$variant eq "revised" ? 0.15 * $top_height : 0.0}]
+set strip_top    [expr {0.15 * $top_height}]
+
+set bank_width   87.6
+set bank_heights {base 137.2 revised 125.0}
+set bank_height  [dict get $bank_heights $variant]
+
+if {$level eq "rbm_bank"} {
+  set die_width  $bank_width
+  set die_height $bank_height
+} else {
+  set die_width  $top_width
+  set die_height [expr {$top_height - $chip_shift}]
+}
+
+# Core on the site and row grid of the die origin. A bank keeps two rows
+# from every edge. The top's core takes in the whole bank row up to the last
+# full row under the north edge, so every block lies inside it.
+set site_width   0.054
+set row_height   0.27
+if {$level eq "rbm_bank"} {
+  set core_x1 0.54
+  set core_y1 0.54
+  set core_x2 [expr {$core_x1 + [snap [expr {$die_width - 1.08}] $site_width]}]
+  set core_y2 [expr {$core_y1 + [snap [expr {$die_height - 1.08}] $row_height]}]
+} else {
+  set core_x1 $site_width
+  set core_y1 $row_height
+  set core_x2 [snap [expr {$die_width - $site_width}] $site_width]
+  set core_y2 [snap $die_height $row_height]
+}
+
+# Bank row of the top, against the core's north edge: x of u_bank0 (a whole
+# number of M5 pitches) and the plain channel between banks
+set bank_row_x   0.096
+set bank_channel 6.0
+set bank_y       [expr {$core_y2 - $bank_height}]
+
+# West and east pin window: from 0.15H + 4 um to 1 um under the base band's
+# top edge, in this outline's coordinates
+set base_band_top [expr {[snap $top_height $row_height] - [dict get $bank_heights base]}]
+set side_window   [list [expr {$strip_top + 4.0 - $chip_shift}] [expr {$base_band_top - 1.0 - $chip_shift}]]
+
+# Monitor keep-out, 24 x 24 um at (0.35W, 0.30H) of the base outline
+proc keepout_box {} {
+  global top_width top_height chip_shift
+  set x [expr {0.35 * $top_width}]
+  set y [expr {0.30 * $top_height - $chip_shift}]
+  return [list [expr {$x - 12.0}] [expr {$y - 12.0}] [expr {$x + 12.0}] [expr {$y + 12.0}]]
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+# At the top nine tenths of the core is fixed (banks, SRAMs, keep-out and
+# strip), and the placer with its stock bins and step diverged at an
+# overflow near 0.2. Coarser bins and a smaller step converge.
+set gpl_density [dict get {rbm_bank 0.60 rbm_top 0.55} $level]
+set gpl_options [dict get {rbm_bank {} rbm_top {-bin_grid_count 256 -max_phi_coef 1.03}} $level]
+
+# ----------------------------------------------------------------------------
+# Supply straps
+# ----------------------------------------------------------------------------
+# Width, spacing, pitch and offset of the first strap's centre from the core
+# origin (um) of each VDD and VSS pair. The top's M6 pitch divides 0.15H, so
+# its straps keep their chip coordinates in both outlines.
+#                          width  spacing pitch  offset
+if {$level eq "rbm_bank"} {
+  set straps [dict create \
+    M5                    {0.12   0.072   5.4    0.300} \
+    M6                    {0.288  0.096   5.4    0.513}]
+} else {
+  set straps [dict create \
+    M5                    {0.12   0.072   5.4    0.300} \
+    M6                    {0.288  0.096   4.32   0.513} \
+    M7                    {0.544  0.352   10.8   1.000}]
+}
+
+# Intervals {lo hi} along axis x or y that a layer's strap pairs cover
+proc strap_intervals {layer axis} {
+  global straps core_x1 core_y1 die_width die_height
+  lassign [dict get $straps $layer] width spacing pitch offset
+  set extent [expr {$axis eq "x" ? $die_width : $die_height}]
+  set origin [expr {$axis eq "x" ? $core_x1 : $core_y1}]
+  set intervals {}
+  for {set start [expr {$origin + $offset - $width / 2}]} {$start < $extent} {set start [expr {$start + $pitch}]} {
+    lappend intervals [list $start [expr {$start + 2 * $width + $spacing}]]
+  }
+  return $intervals
+}
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set vt_list      {L R SL}
+set lib_dir      $platform/lib/NLDM
+set lib_groups   {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
+                  OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
+                  SEQ_%sVT_%s_nldm_220123.lib}
+
+proc read_libraries {corner} {
+  global vt_list lib_dir lib_groups level platform
+  source $platform/liberty_suppressions.tcl
+  set tag [dict get {slow SS typical TT fast FF} $corner]
+  foreach vt $vt_list {
+    foreach group $lib_groups {
+      read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $tag]
+    }
+  }
+
+  # The SRAM ships a typical view only, used at every corner with the SDC's derate
+  read_liberty $lib_dir/fakeram_256x64.lib
+  if {$level eq "rbm_top"} {
+    read_liberty [bank_views]/rbm_bank_$corner.lib
+  }
+}
+
+proc bank_views {} {
+  global build variant
+  return [file normalize $build/../../rbm_bank/$variant/views]
+}
+
+proc read_physical {} {
+  global platform vt_list level
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_list {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x64.lef
+  if {$level eq "rbm_top"} {
+    read_lef [bank_views]/rbm_bank.lef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Databases
+# ----------------------------------------------------------------------------
+proc open_stage {name {corner slow}} {
+  global build
+  read_libraries $corner
+  read_db $build/$name.odb
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  puts "saved $build/$name.odb"
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc um {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+proc to_um {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# A warning while the SDC is read (an object that matches nothing, a bad
+# option) stops the stage, because OpenSTA only warns and goes on.
+proc read_constraints {mode {sdc ""}} {
+  global flow_dir level platform
+  if {$sdc eq ""} { set sdc $flow_dir/sdc/$level.sdc }
+  set ::env(RBM_MODE) $mode
+  tee -variable sdc_log [list read_sdc $sdc]
+  set bad [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $sdc_log]
+  if {[llength $bad]} {
+    error "read_constraints: [file tail $sdc] ($mode) is not clean:\n[join $bad \n]"
+  }
+
+  source $platform/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  unset_dont_use SDFH*
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+proc design_figures {} {
+  set cells 0
+  set area 0.0
+  set macro_area 0.0
+  set taps 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set box_area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $box_area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      incr taps
+      set area [expr {$area + $box_area}]
+    } else {
+      incr cells
+      set area [expr {$area + $box_area}]
+    }
+  }
+  set core [[block] getCoreArea]
+  set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
+  return [dict create cells $cells taps $taps cell_area $area macro_area $macro_area \
+            core_area $core_area utilization [expr {100.0 * ($area + $macro_area) / $core_area}]]
+}
+
+proc slvt_share {} {
+  set total 0
+  set slvt 0
+  foreach inst [[block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} continue
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+    incr total
+    if {$vt eq "SL"} { incr slvt }
+  }
+  return [expr {$total ? 100.0 * $slvt / $total : 0.0}]
+}
+
+# Stage summary in build/<level>/<variant>/reports/<stage>.rpt
+proc stage_report {stage {extra {}}} {
+  global build level variant
+  set figures [design_figures]
+  set file [open $build/reports/$stage.rpt w]
+  puts $file "$level $variant $stage"
+  puts $file [format "%-22s %d" cells [dict get $figures cells]]
+  puts $file [format "%-22s %d" taps [dict get $figures taps]]
+  puts $file [format "%-22s %.1f" cell_area_um2 [dict get $figures cell_area]]
+  puts $file [format "%-22s %.1f" macro_area_um2 [dict get $figures macro_area]]
+  puts $file [format "%-22s %.1f" core_area_um2 [dict get $figures core_area]]
+  puts $file [format "%-22s %.2f" utilization_pct [dict get $figures utilization]]
+  puts $file [format "%-22s %.2f" slvt_pct [slvt_share]]
+  puts $file [format "%-22s %.1f" wns_ps [sta::worst_slack -max]]
+  puts $file [format "%-22s %.1f" tns_ps [sta::total_negative_slack -max]]
+  dict for {key value} $extra {
+    puts $file [format "%-22s %s" $key $value]
+  }
+  close $file
+
+  set file [open $build/reports/$stage.rpt]
+  puts [read $file]
+  close $file
+}

@@ -1,0 +1,41 @@
+# ============================================================================
+# place.tcl : timing-driven placement, repair and legalization
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/tcl/checks.tcl
+
+open_stage 3_1_global_place
+read_constraints func
+
+# ----------------------------------------------------------------------------
+# Timing-driven global placement
+# ----------------------------------------------------------------------------
+# Starts from the stitched placement; -incremental would skip a design whose
+# cells are all placed.
+tee -variable gpl_log [list global_placement -density $gpl_density {*}$gpl_options \
+                         -skip_initial_place -timing_driven -routability_driven]
+
+# Routing overflow that the placer's congestion estimate reports
+set overflow [lindex [regexp -all -inline {Total routing overflow:\s+([0-9.]+)} $gpl_log] end]
+if {$overflow eq ""} { set overflow "not reported" }
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legalization
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+flow_checks 1
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $build/reports/3_place.paths
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/reports/3_place.hold
+stage_report 3_place [dict create routing_overflow $overflow]
+save_stage 3_place

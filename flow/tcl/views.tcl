@@ -1,0 +1,26 @@
+# ============================================================================
+# views.tcl : abstract and timing models of the placed bank
+# ============================================================================
+
+# One view a session: with several corners loaded, every timing model would
+# take the slow corner's clock to output. The SDC is read without input
+# drivers, because write_timing_model counts a driver into every arc.
+source [file dirname [info script]]/common.tcl
+
+set view  $::env(RBM_VIEW)
+set stage $::env(RBM_STAGE)
+set views_dir $build/views
+file mkdir $views_dir
+set ::env(RBM_VIEWS) 1
+
+if {$view eq "lef"} {
+  read_db $build/$stage.odb
+  write_abstract_lef -bloat_occupied_layers $views_dir/rbm_bank.lef
+  puts "saved $views_dir/rbm_bank.lef"
+} else {
+  open_stage $stage $view
+  read_constraints func
+  estimate_parasitics -placement
+  write_timing_model -library_name rbm_bank_$view -cell_name rbm_bank $views_dir/rbm_bank_$view.lib
+  puts "saved $views_dir/rbm_bank_$view.lib"
+}

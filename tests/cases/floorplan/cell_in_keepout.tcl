@@ -1,0 +1,12 @@
+# ============================================================================
+# cell_in_keepout.tcl : bad input, a standard cell placed in the keep-out
+# ============================================================================
+# expects: keepout
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setLocation [expr {round(129.0 * $dbu)}] [expr {round(69.12 * $dbu)}]
+    break
+  }
+}
