@@ -28,7 +28,45 @@
     "sync": true
   },
   "more_resets": [],
-  "bench": null,
+  "bench": {
+    "top": "rbm_tb",
+    "files": [
+      "rtl/rbm_adm_input.sv",
+      "rtl/rbm_adm_pending.sv",
+      "rtl/rbm_adm_lookup.sv",
+      "rtl/rbm_adm_decide.sv",
+      "rtl/rbm_adm_return.sv",
+      "rtl/rbm_retry_queue.sv",
+      "rtl/rbm_retry_control.sv",
+      "rtl/rbm_retry_engine.sv",
+      "rtl/rbm_admission.sv",
+      "rtl/rbm_reset_regs.sv",
+      "rtl/rbm_free_input.sv",
+      "rtl/rbm_free_router.sv",
+      "rtl/rbm_release_merge.sv",
+      "rtl/rbm_release_fifo.sv",
+      "rtl/rbm_regs.sv",
+      "rtl/rbm_axi_slave.sv",
+      "rtl/rbm_top.sv",
+      "tb/rbm_tb_pkg.sv",
+      "model/rbm_ref_pkg.sv",
+      "tb/rbm_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=nack",
+      "+test=review",
+      "+test=storm",
+      "+test=errors",
+      "+test=resets",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/spec.rst",
   "model": "model/rbm_ref_pkg.sv",
   "macros": [
