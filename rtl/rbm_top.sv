@@ -352,11 +352,23 @@ module rbm_top
   logic [1:0]                 drop_double;
   logic [1:0]                 drop_bad;
 
+  // Free lanes open one cycle after banks_ready, in the same cycle as the
+  // request lanes, whose ready flop waits one more edge in rbm_admission
+  logic free_open_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_open_q <= 1'b0;
+    end else begin
+      free_open_q <= banks_ready;
+    end
+  end
+
   rbm_free_input u_free0 (
     .clk         (clk),
     .rst_n_raw   (rst_n),
     .rst_n       (rst_q),
-    .banks_ready (banks_ready),
+    .banks_ready (free_open_q),
     .free_valid  (free0_valid),
     .free_ready  (free0_ready),
     .free_slot   (free0_slot),
@@ -369,7 +381,7 @@ module rbm_top
     .clk         (clk),
     .rst_n_raw   (rst_n),
     .rst_n       (rst_q),
-    .banks_ready (banks_ready),
+    .banks_ready (free_open_q),
     .free_valid  (free1_valid),
     .free_ready  (free1_ready),
     .free_slot   (free1_slot),
