@@ -35,8 +35,8 @@ ci:
 	$(MAKE) ci-floorplan
 
 ci-bench:
-	signoff run signoff/rbm_top.toml --only lock,design,bench --out $(OUT)/ci/bench_top
-	signoff run signoff/rbm_bank.toml --only lock,design,bench --out $(OUT)/ci/bench_bank
+	signoff run signoff/rbm_top.toml --only lock,design,bench,mutants --out $(OUT)/ci/bench_top
+	signoff run signoff/rbm_bank.toml --only lock,design,bench,mutants --out $(OUT)/ci/bench_bank
 
 ci-layout:
 	$(MAKE) VARIANT=base ci-flow

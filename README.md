@@ -1,0 +1,106 @@
+# Ceyhan-RBM
+
+Ceyhan-RBM is the receive buffer reservation engine of one 800 Gb/s NIC port,
+built for the ASAP7 kit at 850 MHz (1,176 ps). Two request lanes receive packet
+headers and answer each with a grant carrying a slot index, or a NACK, six cycles
+after acceptance. Two free lanes return slots, and each freed slot's descriptor
+leaves as a release record. NACKed sources are kept in NACK order and receive
+retry grants as slots return. The pool of 3,072 slots lies in four copies of the
+bank partition `rbm_bank` (768 slots and five SRAMs each) under the top
+`rbm_top` (four SRAMs), 24 `fakeram_256x64` macros in all. An AXI4-Lite block on
+the divided `axi_clk` holds watermarks, quotas and counters.
+
+![Top level after placement, base outline](runs/img/rbm_top_base_place.png)
+
+The picture shows the placed top of the base outline (368.64 x 230.4 um): the
+four banks along the north edge, the top logic in the band below them, the
+keep-out (green) and the four retry-table SRAMs east of it.
+
+## Status
+
+The design is **not signed off**. The figures below come from commit
+`FIGURE_COMMIT` and the runs named in `runs/`. The RTL, its bench, the
+protocol models and both levels through detailed placement are in place. The
+first full pass (clock tree, routing, GDS and `signoff` in every mode) has not
+been run, so most targets are not measured yet.
+
+The table compares each target of the specification with what has been
+measured so far.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +197 ps at placement, ideal clock | `runs/first_placement.rst` |
+| Core period, slow corner, top | 1,176 ps, WNS >= 0 | **-545 ps** at placement, ideal clock | `runs/first_placement.rst` |
+| Hold, fast corner | >= 0 | not measured | |
+| Admissions per cycle | 2.0 | 2.0 | bench `+test=workload` |
+| Frees per cycle | 2.0 | 2.0 | bench `+test=workload` |
+| Request to grant or NACK | <= 8 cycles | 6 cycles | bench `+test=workload` |
+| Partition utilization, base | 45% | **50.9%** at placement | `runs/first_placement.rst` |
+| Partition utilization, revised | 53% | **55.9%** at placement | `runs/revised_trial.rst` |
+| Channels between partitions | <= 10 um | 6 um (floorplan) | `runs/first_placement.rst` |
+| SLVT share, bank / top | <= 32% | 15.4% / 21.8% at placement | `runs/first_placement.rst` |
+| Static IR drop | 1.0% bank, 1.5% top | not measured | |
+| Layers | M1-M6 bank, M1-M7 top | held by the floorplan check | `make ci-floorplan` |
+| Revised pins and keep-out | N, E, W pins unchanged | 500 pins unchanged | `runs/revised_trial.rst` |
+
+## Closed and open
+
+Closed: the specification with its review table, the two Murphi models
+(`make model`), the full RTL, the self-checking bench, the constraints of both
+modes, and the flow through detailed placement of both levels with its own
+checks.
+
+Open, each listed in `signoff/pending` where a check reports it:
+
+- The top misses the period by 545 ps at placement. The decide stage resolves
+  the retry issue, both lanes and the list-count forwarding in one cycle; it
+  needs a pipeline cut (`runs/first_placement.rst`).
+- The bench's `storm` run fails (`signoff/pending`).
+- Mutants and coverage have not been run, because the bench does not yet pass
+  in full.
+- Bank utilization is above target in both outlines; the outline is sized
+  again from the first routed pass.
+- Clock trees, routing, GDS, hand-off views and the whole `signoff` run are
+  not done yet.
+
+## Use
+
+The project needs the machine's `signoff` command (its sign-off), and
+OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME=/opt/orfs/flow`), Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 kit as
+installed. `make model` needs `rumur` (Debian package).
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the lock check, the bench at both levels, the bank flow through global
+placement with its failure checks, top synthesis, `signoff run --early` at
+both levels, and the floorplan and scan check with its bad inputs.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make model` | both Murphi models and their planted faults (about 9 minutes) |
+| `make bank-place VARIANT=base` | bank synthesis through detailed placement |
+| `make top-place VARIANT=base` | bank views, top synthesis through detailed placement |
+| `make trial-revised` | both levels floorplanned in the revised outline, pin comparison |
+
+Build outputs go to `build/`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | the top-level bench and the SRAM and clock-gate models |
+| `model/` | reference model for the bench, Murphi models |
+| `designs/` | design descriptions of both levels for `signoff` |
+| `flow/` | ORFS synthesis settings, SDC by mode, Tcl stages, make rules |
+| `signoff/` | sign-off configurations, locked limits, pending list |
+| `scripts/` | the project's own checks |
+| `tests/cases/` | bad inputs for the project's own checks |
+| `doc/` | specification, interface, review table, integration notes |
+| `runs/` | run table and run records |
