@@ -10,8 +10,13 @@ step by step: area and pin counts against the floorplan, timing budgets across
 the boundaries and corners, the clock and power plans, and the design's own
 hazards. Every fault below was shown by a failing case and was fixed in the
 Ceyhan-RBM Specification. Rows R1 to R9 come from the review of the first plan
-and rows C1 to C6 from the same review of the revised plan. The last column
-names the testbench run (``+test=NAME``) or the check that covers the row.
+and rows C1 to C6 from the same review of the revised plan. Rows P1 to P4, M1,
+M2 and M6 come from the model checking of the retry protocol (Ceyhan-RBM
+Specification, section 15), which gives the other model cases. The last column
+names the testbench run (``+test=NAME``) or the check that covers the row. The
+runs are ``workload``, ``nack``, ``review``, ``storm``, ``errors``, ``resets``,
+``registers`` and ``random`` with seeds 1 and 2, and every run asserts the
+latency bound.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +38,8 @@ names the testbench run (``+test=NAME``) or the check that covers the row.
      - The decide stage owns every admission state. Lookup values are
        corrected by the previous decide cycle, and lane 1 by lane 0 in the
        same cycle.
-     - pipeline model, ``+test=directed`` (one source back-to-back and on
-       both lanes, quota and pool boundary with back-to-back pairs)
+     - pipeline model, ``review`` (one source back to back and on both
+       lanes, quota and pool boundaries with back-to-back pairs)
    * - R2
      - Retry grants were issued only when a returning slot lifted the pool
        count. Two frees in one cycle with two listed sources issued one grant,
@@ -45,8 +50,8 @@ names the testbench run (``+test=NAME``) or the check that covers the row.
      - Retry grants are issued by level in every cycle in which the list is
        not empty, a table entry and the retry output are free, and the pool
        count less the reservations exceeds the watermark.
-     - message model (liveness), ``+test=retry`` (expiry with no later free,
-       two frees with two listed sources, ``retry_ready`` held low)
+     - message model (liveness), ``nack`` (expiry with no later free, two
+       frees with two listed sources, ``retry_ready`` held low)
    * - R3
      - Ordinary admission ignored reservations, and a retried request needed a
        bank above its watermark. With bank watermark 8 and pool watermark 32,
@@ -57,8 +62,8 @@ names the testbench run (``+test=NAME``) or the check that covers the row.
        watermark in force is at least four bank watermarks plus the pops in
        flight. A retried request may use any bank whose count covers the pops
        in flight, and a request without a bank is NACKed, never held.
-     - ``+test=retry`` (reservations exhausted), latency bound asserted in
-       every run
+     - ``review`` (reservations exhausted at the smallest watermarks),
+       latency bound asserted in every run
    * - R4
      - The retry match was made in lookup, and the expiry could act before
        the match was used. The grant expired, released its reservation and
@@ -68,7 +73,8 @@ names the testbench run (``+test=NAME``) or the check that covers the row.
      - medium
      - Match and expiry are both resolved in decide, and a matched grant does
        not expire in that cycle.
-     - pipeline model, ``+test=retry`` (retried request in its expiry cycle)
+     - pipeline model, ``nack`` (retried request swept across its expiry
+       cycle)
    * - R5
      - With a registered ``ready``, a lane learns of a stall one cycle late.
        Both frees named bank 0 and ``free1`` had to wait while
@@ -79,8 +85,9 @@ names the testbench run (``+test=NAME``) or the check that covers the row.
      - Each free lane has a two-entry skid buffer. The request lanes need
        none because of C4. The ``ready`` flip-flops are cleared from the
        unregistered reset input.
-     - ``+test=directed`` (same-bank free bursts, every slot and record
-       accounted), ``+test=reset_core``, ``+test=reset_axi``
+     - ``errors`` (same-bank free bursts with the release lanes stalled),
+       ``resets`` (each reset alone in traffic, first access after it), ready
+       at 0 during reset checked in every run
    * - R6
      - The floorplan did not close. In 362 x 226 um with 140 um banks the band
        top lay 6.2 um above the keep-out against the required 12 um, and a
@@ -91,8 +98,11 @@ names the testbench run (``+test=NAME``) or the check that covers the row.
        of 12.08 um. Descriptor macros stand in two columns of two with the
        free-list macro at the north of the centre gap, in R0 or MY only. Bank
        pins lie in the east of the south edge, clear of the keep-out.
-     - CI floorplan check (keep-out margin, channels, macro fit and
-       orientation, pin sides), trial floorplan of the revised outline
+     - floorplan check of the bank in CI (outline, macro orientation, pin
+       sides, layers, scan), trial floorplan of the revised outline. The
+       keep-out margin (11.99 um as placed) and the channel widths are not
+       yet checked by a script, and the top's floorplan check is not yet run
+       in CI.
    * - R7
      - 0.15 x 226 = 33.9 um is not a multiple of the M4 (0.048 um) or M6
        (0.064 um) pitch, so west and east pins kept at their chip coordinates
@@ -100,14 +110,15 @@ names the testbench run (``+test=NAME``) or the check that covers the row.
      - medium
      - H is chosen so that 0.15H is a multiple of 8.64 um. H = 230.4 um gives
        34.56 um.
-     - pin-coordinate check on the revised floorplan
+     - pin-coordinate comparison on the revised trial floorplan (500 pins
+       kept)
    * - R8
      - The SRAM Liberty gives about 2.4 mW at 850 MHz, below the 3 mW per SRAM
        of the specification, so the IR analysis under-counted SRAM current.
      - medium
      - Sign-off adds 3 mW to each SRAM instance at both levels, which is
        conservative by the Liberty share.
-     - ``signoff`` ir check at each level
+     - ``signoff`` ir check at each level, not yet run
    * - R9
      - The revised bank was sized from the synthesis estimate, but scan, clock
        tree and repair grow the frozen netlist by 8 to 24%, which gives 55.6 to
@@ -115,7 +126,8 @@ names the testbench run (``+test=NAME``) or the check that covers the row.
      - medium
      - Utilization is measured on the routed layout, and both outlines are
        sized from the routed cell and tap area of the first full pass.
-     - utilization check at each level and outline
+     - utilization item of the floorplan check, which reports 50.9% for the
+       base bank at first placement against 45%. Routed figures not yet run.
    * - C1
      - Class 2 had 10 of a quota of 10 in use, and a source of class 2 was
        NACKed for the quota and listed. A free of another class lifted the
@@ -127,7 +139,8 @@ names the testbench run (``+test=NAME``) or the check that covers the row.
        class has room including reservations, and the issue reserves a class
        place. Ordinary admission counts class reservations, and the quota in
        force is at least 1.
-     - message model, ``+test=retry`` (listed head at its class quota)
+     - message model, ``nack`` (listed head at its class quota while the
+       pool grows)
    * - C2
      - With 1,024 slots, four per row over the four descriptor macros, a pop's
        write and a free's read met on one macro. A host that freed slots of one
@@ -137,8 +150,8 @@ names the testbench run (``+test=NAME``) or the check that covers the row.
      - 768 slots per bank, three per row over four places, with a 2-bit place
        per slot. A write always finds a place outside the macro being read,
        and there is no write buffer.
-     - ``+test=workload`` (rate measured), ``+test=directed`` (frees and pops
-       on one row)
+     - ``workload`` (2.000 admissions and 2.000 frees per cycle measured).
+       Frees and pops on one row are not yet run.
    * - C3
      - Lane 0's ordinary request took the only bank with room, and the retried
        request on lane 1 was NACKed with its grant used. Its source stayed
@@ -148,8 +161,8 @@ names the testbench run (``+test=NAME``) or the check that covers the row.
      - Retried requests choose banks first. One that still finds none expires
        in that cycle (reservations released, source back to the list tail and
        still flagged) and is NACKed with reason 4.
-     - pipeline model, ``+test=retry`` (two retried requests with one bank
-       available)
+     - pipeline model, ``review`` (two retried requests with one bank
+       available, when the run reaches that state)
    * - C4
      - In a NACK storm with every source on one retry macro, the list updates
        arrived at two per cycle against one per cycle of macro access. The
@@ -160,19 +173,86 @@ names the testbench run (``+test=NAME``) or the check that covers the row.
      - ``req*_ready`` falls while the queue lacks room for the updates of
        every request already accepted. An accepted request never stalls, the
        latency stays at 6 cycles, and the request lanes need no skid buffer.
-     - ``+test=storm`` with the latency bound asserted
+     - ``storm`` with the latency bound asserted, which does not yet pass
+       (its end state differs from the reference model)
    * - C5
      - The top's IR analysis took the banks as abstracts with no current, so
        the drop on the top straps that feed them was under-counted.
      - medium
      - The top sign-off configuration counts each bank with the power of the
        bank's own run, to be shown in the first full pass.
-     - ``signoff`` ir check at the top
+     - ``signoff`` ir check at the top, not yet run
    * - C6
      - With ``rel*_ready`` held low, bank results, which have a fixed latency
        and cannot stall, had nowhere to go and release records were lost.
      - high
      - Each lane has a release FIFO of 8 records. A free leaves its skid
        buffer only with a credit counted against that FIFO.
-     - ``+test=directed`` (``rel*_ready`` held low), ``+test=random_1``,
-       ``+test=random_2``
+     - ``errors`` (``rel*_ready`` held low), ``random`` seeds 1 and 2
+   * - P1
+     - A retry grant was issued in the cycle in which an ordinary request was
+       admitted, and decide counted neither against the other. With one slot
+       above the watermark both took it, and at a class quota the class ended
+       one above its quota. Making the issue wait for room for itself and the
+       lanes instead starved it under steady traffic.
+     - high
+     - The issue is tested on the registered counts, and decide counts every
+       issue of its own and the previous cycle against the pool and the
+       head's class, so the issue wins the last slot.
+     - pipeline model, not yet run
+   * - P2
+     - Source 7's retried request on lane 0 was admitted beside a new request
+       of source 7 on lane 1. Lane 1 still saw the pending bit and got NACK
+       reason 1, which no list record or grant answers, so the source waited
+       for ever.
+     - high
+     - A retried admission in the previous decide cycle, or on lane 0 of the
+       same cycle, clears the pending bit seen by a later request of the
+       source.
+     - pipeline model, not yet run
+   * - P3
+     - A retried request sent twice back to back found no bank the first
+       time, which freed its entry. The second copy used the match made in
+       lookup, consumed the freed entry again and drove the reservations
+       below zero. An expiry in the lookup cycle had the same effect.
+     - high
+     - Decide uses a lookup match only if its entry has not been freed since
+       and lane 0 has not used it. Otherwise the request is decided as one of
+       a flagged source.
+     - pipeline model, ``nack`` (retried request swept across its expiry
+       cycle). Duplicate retried requests are not yet run.
+   * - P4
+     - One source on both lanes without a bank. Lane 0 was listed with count
+       1, and lane 1's reason 1 increment went to the source's old place and
+       was lost, so the retry grant carried 1 instead of 2.
+     - medium
+     - Every count update of a cycle goes where the source's record is at the
+       end of that cycle.
+     - pipeline model, ``review`` (one source back to back and on both lanes
+       at its quota, count 2). Updates in the issue or expiry cycle are not
+       yet run.
+   * - M1
+     - A source resent its NACKed request on its own timeout and was granted
+       while its retry grant was still on the way, and then received a retry
+       grant for a sequence number it no longer held.
+     - medium
+     - Such a retry grant is stale. The source drops it, and the block has
+       already freed the entry and returned its reservation.
+     - message model, not yet run
+   * - M2
+     - A sender that expects the NACK before the retry grant saw the grant
+       first, because the issue followed the decide that listed the source.
+     - low
+     - The order of a NACK and its retry grant is free, and a grant may be
+       taken up to two cycles before the NACK word is sampled.
+     - message model, not yet run
+   * - M6
+     - With the pool watermark in force at the pool size, no ordinary request
+       was admitted and no retry grant was ever issued, so every flagged
+       source stayed flagged.
+     - medium
+     - Retry liveness is stated to hold only while the pool watermark in
+       force is below 3,072. Larger values are legal, and lowering them
+       releases the list in NACK order.
+     - message model, ``registers`` (reason 3 with ``BANK_WM`` at 1,000). The
+       silent list and its release are not yet run.

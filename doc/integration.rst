@@ -114,10 +114,12 @@ Each interface has one prefix and one edge, as given in this table.
      - ``clk``, ``rst_n``, ``scan_``, ``irq``
      - clock, reset, test and interrupt
 
-West and east pins are on M4 and M6 and north pins on M3, M5 and M7. The pin
-windows are given in the Ceyhan-RBM Specification, section 12.5. North, east
-and west pins keep their chip coordinates in both revisions, and the pin order
-file of each revision lists them. South pins move with the south edge in the
+West and east pins are on M4 and M6. The retry pins are on M5 and M7 in the
+channel between ``u_bank1`` and ``u_bank2``, the AXI4-Lite pins on M7 over
+``u_bank2``, and the south pins on M5. The pin windows are given in the
+Ceyhan-RBM Specification, section 12.5. North, east and west pins keep their
+chip coordinates in both revisions, and the pin order file of each revision
+lists them. South pins move with the south edge in the
 revised outline. Every port except the clocks and scan ports is registered
 next to its pin, and the port budgets are given in the Ceyhan-RBM Interface
 Specification, section 2.
@@ -160,7 +162,7 @@ die's frame.
      - Die (um)
      - Origin (um)
      - Bank (um)
-     - Utilization
+     - Utilization target
    * - base
      - 368.64 x 230.4
      - (0, 0)
@@ -186,9 +188,14 @@ until the chip floorplan is approved.
 The first layout pass is not yet complete, and these notes will be completed
 with its figures.
 
-* The die and bank sizes above are first estimates. Both outlines are sized
-  from the routed cell and tap area of the first full pass. If the routed bank
-  area exceeds the estimate, the next allowed base outline is 460.8 x 288 um.
+* The die and bank sizes above are first estimates. At first placement the
+  bank fills 50.9% of its core in the base outline and 55.9% in the revised
+  one, above both targets (Ceyhan-RBM Specification, section 12). Both
+  outlines are sized again from the routed cell and tap area of the first full
+  pass, and if the routed bank area still exceeds the estimate, the next
+  allowed base outline is 460.8 x 288 um.
+* The top misses the core period at first placement, and the admission
+  logic needs a further pipeline cut (Ceyhan-RBM Specification, section 16).
 * Timing, power, IR drop, utilization and area figures of either revision are
   not yet available, and the timing models will be estimates until an SRAM
   Liberty with all corners is used.
@@ -196,5 +203,3 @@ with its figures.
   fixed. The block is timed with coinciding edges at its pins.
 * The top's IR analysis with each bank's own power is to be shown in the first
   full pass.
-* The free-list rebuild time, the free latency and the scan chain lengths are
-  still being fixed in the RTL and are added to the specifications.

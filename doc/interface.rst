@@ -526,49 +526,55 @@ lane. A request accepted at edge n drives ``gnt*_valid`` to 1 in the cycle after
 edge n + 5, so the receiver samples its grant at edge n + 6. The latency is the
 same for granted and NACKed requests, and grants cannot be stalled. The
 testbench asserts the latency bound of the Ceyhan-RBM Specification, section
-2.3, for every request.
+2.4, for every request.
 
-The block never stalls a request after accepting it. ``req*_ready`` is 0 during
-a core reset and the free list rebuild that follows it (section 8.1), and it may
-also fall for back-pressure from the retry list updates, mostly in NACK storms.
-The testbench must not assume that ``req*_ready`` is 1.
+The block never stalls a request after accepting it. ``req0_ready`` and
+``req1_ready`` always have the same value. They are 0 during a core reset and
+the free list rebuild that follows it (section 8.1), and they may also fall for
+back-pressure from the retry list updates, mostly in NACK storms (Ceyhan-RBM
+Specification, section 5.2). The testbench must not assume that ``req*_ready``
+is 1, except under the workload of section 4.5.
 
 4.3 Frees and Release Records
 -----------------------------
 
-Each free lane has a two-entry skid buffer, and its registered ``free*_ready``
-falls when the buffer holds one entry. A free is passed on only when the
-lane's release FIFO has room for it and for every free of that lane already in
-flight, so ``free*_ready`` falls while ``rel*_ready`` holds the lane back. When
-both lanes' next frees name one bank in one cycle, ``free0`` goes first and
-``free1`` waits one cycle.
+Each free lane has a two-entry skid buffer. Its registered ``free*_ready``
+falls at the edge at which the buffer's second entry fills and rises at the
+edge at which it empties. A free leaves the buffer only with a credit of its
+lane, and a lane has one credit per place of its release store (8). When both
+lanes' next frees name one bank, ``free0`` goes first and ``free1`` goes in the
+next cycle with priority in that cycle, so under a run of frees to one bank the
+lanes alternate and neither waits twice.
 
 A legal free (a slot that is owned) makes exactly one release record on the
 release lane of the free lane that carried it, in free order on that lane. A
-double free (a slot that is not owned) or a bad slot (section 3.4) is
-dropped. It makes no release record, its counter increments and its
-interrupt status bit is set. With ``rel*_ready`` held at 1, a legal free
-accepted at edge n drives ``rel*_valid`` to 1 in the cycle after edge n + L,
-with L given in this table.
+double free (a slot that is not owned) or a bad slot (section 3.4) is dropped.
+It makes no release record, its counter increments and its interrupt status
+bit is set.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Figure
-     - Value
-   * - L, free accepted to release record valid (cycles)
-     - open
-
-.. TODO: figure from RTL
+A legal free accepted at edge n that leaves its skid buffer at once and finds
+its lane's store empty drives ``rel*_valid`` to 1 from edge n + 8, so its
+record transfers at edge n + 9 at the earliest. A free that waits in the skid
+buffer (a bank shared with the other lane, or no credit) or behind stored
+records is later by that wait. With ``rel*_ready`` held at 0, a lane takes 11
+legal frees whose records the host has not taken (8 in the store, 1 in the
+output register and 2 in the skid buffer) before ``free*_ready`` falls. Dropped
+frees return their credit and are not counted in the 11.
 
 4.4 Retry Grants
 ----------------
 
 The retry lane is valid/ready. A retry grant is raised when the conditions of
 section 5.3 hold and stays until the host takes it. Retry grants have no fixed
-latency, and the testbench checks their order and content rather than their
-cycle.
+latency and leave at most one per 3 cycles, so the testbench checks their order
+and content rather than their cycle.
+
+The order of a NACK on ``gnt*`` and the retry grant that answers it is free. A
+retry grant may be taken up to two cycles before its NACK word is sampled,
+because the issue can follow the decide that listed the source by one or two
+cycles. A source accepts a retry grant for a sequence number that it has
+outstanding and may resend at once. A stale retry grant (section 5.4) is
+dropped by its source.
 
 4.5 Sustained Rate
 ------------------
@@ -583,14 +589,16 @@ at 1 and no NACK storm is under way. Under that workload ``req*_ready`` and
 4.6 AXI4-Lite Transactions
 --------------------------
 
-The slave accepts one write and one read at a time. ``AW`` and ``W`` may arrive
-in either order or together. ``B`` is sent after the register is written and
-``R`` after the register is read, with no fixed latency. A read and a write
-that reach the register file in one cycle are applied write first, so the read
-returns the written value. The response is OKAY (2'b00) except for a
-transaction cut by a core reset, which gets SLVERR (2'b10, section 8.1).
-Addresses are byte addresses of 32-bit words, and ``axi_awaddr[1:0]`` and
-``axi_araddr[1:0]`` are ignored.
+The slave holds at most one write and one read. ``AW`` and ``W`` may arrive in
+either order or together, and ``axi_awready``, ``axi_wready`` and
+``axi_arready`` stay 0 while their channel holds an access. ``B`` is sent after
+the register is written and ``R`` after it is read, with no fixed latency. When
+a write and a read are both waiting, the write is made first, so the read
+returns the written value. The response is OKAY (2'b00) except for an access
+cut by a core reset, which gets SLVERR (2'b10, section 8.1). Addresses are byte
+addresses of 32-bit words. ``axi_awaddr[1:0]``, ``axi_araddr[1:0]``,
+``axi_wdata[31:16]`` and ``axi_wstrb[3:2]`` are ignored, because no writable
+register field lies above bit 15.
 
 5 Admission and Retry
 =====================
@@ -608,11 +616,13 @@ the registers of section 6.
    * - Value
      - Rule
    * - bank watermark
-     - ``bank_wm = max(BANK_WM, 8)``
+     - ``bank_wm = min(max(BANK_WM, 8), 1021)``
    * - pool watermark
      - ``pool_wm = max(POOL_WM, 4 * bank_wm + 8)``
    * - class quota
      - ``quota[c] = max(QUOTA[c], 1)``
+   * - retry timeout
+     - ``T = max(RETRY_TIMEOUT, 1)``
 
 At the reset values the pool watermark in force is max(64, 4 x 16 + 8) = 72.
 ``pool_free`` is the pool count (register ``POOL_FREE``), ``in_use[c]`` the
@@ -624,8 +634,9 @@ retry grants (``RESERVED``) and ``reserved_class[c]`` the share of class c.
 
 The two requests of a cycle are decided as if in sequence, lane 0 first, and
 each sees every decision of the cycles before. A request is a retried request
-when its source and sequence number equal an outstanding retry grant. Each
-request is decided by the first rule that applies.
+when its source and sequence number equal an outstanding retry grant that has
+not been used or freed. Each request is decided by the first rule that
+applies.
 
 .. list-table::
    :header-rows: 1
@@ -636,11 +647,12 @@ request is decided by the first rule that applies.
      - Outcome
    * - 1
      - retried request, a bank with ``avail`` left
-     - admitted: reservation and class reservation consumed, ``in_use[c]``
-       + 1, source unflagged, grant freed
+     - admitted: the grant's reservation and class reservation consumed,
+       ``in_use`` of the grant's class + 1, source unflagged, grant freed
    * - 2
      - retried request, no bank left
-     - NACK reason 4, and the grant expires (section 5.4)
+     - NACK reason 4, the grant expires with the count unchanged
+       (section 5.4)
    * - 3
      - source flagged
      - NACK reason 1, source's NACK count + 1 (saturating)
@@ -651,7 +663,7 @@ request is decided by the first rule that applies.
      - ``pool_free - reserved_total <= pool_wm``
      - NACK reason 3
    * - 6
-     - no bank above its watermark left by the other lane
+     - no bank above its watermark left
      - NACK reason 4
    * - 7
      - otherwise
@@ -659,17 +671,24 @@ request is decided by the first rule that applies.
 
 Every admission decrements ``pool_free``. A NACK of reason 2, 3 or 4 of an
 unflagged source flags it and appends it to the NACK-order list with its
-sequence number, its class and a count of 1. Retried requests choose banks
-before ordinary ones, and the two lanes always get different banks. Which bank
-and which slot serve a grant is otherwise free. A retried request carries the
-class of the request that was NACKed, and the block takes the class from its
-header.
+sequence number, its class and a count of 1. A retry grant issued in the cycle
+of a decision, or in the cycle before, counts against the pool and its class
+as if already reserved, so when a retry grant and an ordinary request compete
+for the last slot above the watermark or quota, the retry grant wins. Retried
+requests choose banks before ordinary ones, and two requests of one cycle never
+get the same bank. Which bank and which slot serve a grant is otherwise free.
+
+A retried request is charged to the class of its retry grant, which is the
+class of the request that listed the source, whatever class its header carries.
+The release record has no class field, so the class charged is seen only in
+``IN_USE[c]``.
 
 5.3 NACK-Order List and Retry Grants
 ------------------------------------
 
 Flagged sources are kept in the NACK-order list in the order of their first
-NACK, each at most once. In every cycle in which all these conditions hold, the
+NACK, each at most once. The appends of one cycle are ordered expiry first,
+then lane 0, then lane 1. In every cycle in which all these conditions hold, the
 list head leaves as a retry grant:
 
 * the list is not empty,
@@ -679,37 +698,46 @@ list head leaves as a retry grant:
 * the head's class has room, ``in_use[c] + reserved_class[c] < quota[c]``.
 
 The issue reserves one slot and one place of the head's class. The retry grant
-carries the source, its oldest NACKed sequence number and its NACK count. A head
-whose class has no room holds the list until the class frees a slot.
+carries the source, its oldest NACKed sequence number and its NACK count as it
+stood at the start of the issue cycle. A reason 1 NACK decided in the issue
+cycle is not in it, so the count may be one lower than the NACK words that the
+source receives up to two cycles after ``retry_valid`` rises. Only the head is
+issued. A head whose class has no room holds back every later source, of any
+class, until its own class frees a slot.
+
+Retry grants are issued only while the pool watermark in force is below the
+pool size of 3,072, that is while ``POOL_WM`` is at most 3,071 and ``BANK_WM``
+at most 765. Larger values are legal. Every ordinary request is then NACKed
+with reason 3 or 4, no retry grant is issued, and lowering the value releases
+the list in NACK order.
 
 5.4 Retried Requests and Expiry
 -------------------------------
 
 A retry grant becomes outstanding when it is issued and stays so until its
-retried request is admitted or it expires. Its timer is loaded with
-``RETRY_TIMEOUT`` (0 counts as 1) at the edge at which the host takes
-``retry_data``, and it counts down once per cycle. A grant also expires when its
+retried request is admitted or it expires. A request matches it as soon as it
+is issued, whether or not the host has taken it. The timer of a grant
+taken at edge t runs from that edge, and the grant expires at edge t + T + 1,
+or later when several grants fall due together. A grant also expires when its
 retried request finds no bank (step 2). On expiry the reservation and the class
 place are released, and the source stays flagged and returns to the list tail
 with its oldest sequence number and its count. NACKs of reason 1 received while
-the grant was outstanding are included in that count.
+the grant was outstanding are included in that count, and the reason 4 NACK of
+step 2 is not.
 
 Matching and expiry are resolved in the same stage, and a grant that is matched
-in its expiry cycle does not expire. A retry grant taken at edge t with timeout
-T expires at edge t + T + D. A retried request accepted at edge n is matched if
-n + 2 <= t + T + D, and one accepted later finds its source flagged and is
-NACKed with reason 1.
+in its expiry cycle does not expire. A retried request accepted at edge n is
+matched if n + 2 <= t + T + 1. One accepted later is matched only while the
+expiry is delayed, and it otherwise finds its source flagged and is NACKed with
+reason 1. A second copy of a retried request finds the grant used and is
+decided as an ordinary request if the first was admitted, or as a request of a
+flagged source otherwise.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Figure
-     - Value
-   * - D, offset of the expiry edge (cycles)
-     - open
-
-.. TODO: figure from RTL
+A grant whose retried request is admitted before the host takes it stays in
+the retry output and leaves later. It then names a sequence number that its
+source has neither outstanding nor NACKed, and such a grant is stale. The
+source drops a stale grant, and the block starts no timer for it, because its
+reservation has already been returned.
 
 5.5 Invariants
 --------------
@@ -740,7 +768,8 @@ there is free, and the invariants still hold.
 The registers are 32-bit words at 12-bit byte addresses. Bits above a field's
 width read 0 and are ignored on write. A read of any other address returns 0,
 a write to it is ignored, and both get OKAY. A write to a read-only register is
-ignored. ``axi_wstrb`` is honoured per byte for RW and RW1C registers.
+ignored. ``axi_wstrb[1:0]`` is honoured per byte for RW and RW1C registers, and
+a write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` acts only with ``axi_wstrb[0]`` set.
 
 .. list-table::
    :header-rows: 1
@@ -814,8 +843,8 @@ ignored. ``axi_wstrb`` is honoured per byte for RW and RW1C registers.
      - 0
      - section 6.2
 
-A read of ``POOL_WM``, ``BANK_WM`` or ``QUOTA[c]`` returns the value written,
-not the value in force.
+A read of ``POOL_WM``, ``BANK_WM``, ``RETRY_TIMEOUT`` or ``QUOTA[c]`` returns the
+value written, not the value in force (section 5.1).
 
 6.2 Counters
 ------------
@@ -871,21 +900,30 @@ reset only. Each counts every event below, including several in one cycle.
      - single-bit error corrected in a free-list word, all banks
    * - 0x0B4
      - ``CNT_ECC_UNCORRECTABLE``
-     - double-bit error detected in a free-list word, all banks
+     - uncorrectable error detected in a free-list word, all banks
 
-A free-list word is checked when it is filled back into a bank's head, so an
+Expiries are counted one per cycle, so when several grants expire in one cycle
+``CNT_RETRY_EXPIRED`` catches up over the next cycles (up to 3 waiting). A
+free-list word is checked when it is filled back into a bank's head, so an
 error in a word that stays in the macro is not counted until the word is read.
-A double-bit error leaves the free list unreliable until the next core reset.
+After an uncorrectable error the bank may repeat or lose a slot, or grant a
+local slot of 768 or more (whose free is then a bad slot), until the next core
+reset.
 
 6.3 Register Timing
 -------------------
 
-The configuration and counters live in the ``clk`` domain. A request accepted
-after ``axi_bvalid`` of a write to a quota or watermark has been seen is decided
-with the new value. A request accepted earlier may see either value. A timer
-that is already running keeps the ``RETRY_TIMEOUT`` value it was loaded with.
-A counter read returns a value that includes every event up to some ``clk``
-cycle between the acceptance of the read address and ``axi_rvalid``.
+The configuration and counters live in the ``clk`` domain. The value in force
+of a write is registered one cycle after the ``clk`` edge that writes the
+register, before ``axi_bvalid`` rises. A request accepted after ``axi_bvalid``
+of a write to a quota or watermark has been seen is decided with the new value,
+and a request accepted earlier may see either value. A timer that is already
+running keeps the ``RETRY_TIMEOUT`` value it was started with.
+
+A counter read returns the count held at the ``axi_clk`` edge that raises
+``axi_rvalid``. The host's takes of release records and the ECC pulses reach
+their counters one cycle after the event, and the other events through the
+registered event outputs of the admission logic and the bank results.
 
 7 Interrupts
 ============
@@ -939,26 +977,18 @@ least two ``clk`` cycles. A core reset alone behaves as follows.
   list, the outstanding retry grants, the reservations, the counters, the
   configuration registers, ``IRQ_STATUS`` and ``IRQ_ENABLE`` return to their
   reset values.
-* The AXI side accepts no address at the ``axi_clk`` edges from e + 3 to r. An
-  AXI transaction outstanding at edge e, or accepted up to edge e + 2, gets OKAY
-  or SLVERR if its response is given by edge e + 2, and SLVERR if it is given
-  later. A transaction that gets SLVERR has no effect, and the data of such a
-  read is not defined. Whatever the response, every register holds its reset
-  value after the reset.
-* ``req*_ready`` and ``free*_ready`` rise R cycles after edge r, when every bank
-  has rebuilt its free list. ``STATUS`` bit 0 is then 1 and ``POOL_FREE``
-  holds the pool size.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Figure
-     - Value
-   * - R, edge r to ``req*_ready`` and ``free*_ready`` at 1 (cycles)
-     - open
-
-.. TODO: figure from RTL
+* ``axi_awready`` and ``axi_arready`` are 0 from the first ``axi_clk`` edge
+  after edge e until the first ``axi_clk`` edge at or after edge r + 2, at
+  which they rise, so an address can transfer again at the ``axi_clk`` edge
+  after that. An address may
+  still transfer at the first ``axi_clk`` edge after e.
+* An access whose address is held (accepted and not yet answered) at an
+  ``axi_clk`` edge from e + 1 to r + 1 completes with SLVERR, with read data 0,
+  and has no effect. A response already on ``B`` or ``R`` keeps its value.
+  Whatever the response, every register holds its reset value after the reset.
+* ``STATUS`` bit 0 is 1 from edge r + 200 and ``POOL_FREE`` holds the pool size
+  from edge r + 201. ``req*_ready`` and ``free*_ready`` are 1 together from edge
+  r + 202, so the first request or free can transfer at edge r + 203.
 
 8.2 AXI Reset
 -------------
@@ -967,14 +997,15 @@ Edge b is the first ``axi_clk`` edge that samples ``axi_aresetn`` low, and edge
 c the first that samples it high again. ``axi_aresetn`` must be low for at
 least one ``axi_clk`` cycle. An AXI reset alone behaves as follows.
 
-* ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 0 from edge b until
-  edge c. A transfer at edge b itself is lost with the other pending
-  transactions.
-* ``axi_bvalid`` and ``axi_rvalid`` are 0 from the ``axi_clk`` edge after b. A
-  response that was valid in the cycle after edge b may still be taken at that
-  edge, and no later response is given for a transaction accepted before b.
-* A write whose data was accepted before edge b may or may not take effect, and
-  the order is free.
+* ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+  ``axi_rvalid`` are 0 from edge b. An address or data transfer at edge b is
+  lost with the other open accesses, and a response handshake at edge b
+  completes. No later response is given for an access accepted up to edge b.
+* The ready outputs are 1 from edge c (``axi_awready`` and ``axi_arready``
+  only while the core domain is out of reset).
+* A write that had been passed to the core domain before edge b takes effect,
+  and one that had not is lost. The testbench cannot tell the two apart, so
+  the outcome of a write whose data was accepted before edge b is free.
 * The core domain and the register file keep their state, and request, grant,
   free, release and retry traffic continues unchanged.
 
@@ -984,10 +1015,10 @@ least one ``axi_clk`` cycle. An AXI reset alone behaves as follows.
 A request or free offered in the first cycle in which ``req*_ready`` or
 ``free*_ready`` is 1 after a core reset transfers at the end of that cycle and
 is handled normally. An AXI access offered in the first ``axi_clk`` cycle after
-edge c, or after edge r for a core reset, is accepted when its ``ready`` rises
-and completes with OKAY. An AXI access during the free list rebuild is handled
-normally. When both resets are asserted together, each domain behaves as
-described for its own reset.
+edge c, or after the core reset of section 8.1, transfers when its ``ready``
+rises and completes with OKAY. An AXI access during the free list rebuild is
+handled normally. When both resets are asserted together, each domain behaves
+as described for its own reset.
 
 9 Requests That Meet
 ====================
@@ -1006,39 +1037,65 @@ is given in this table.
      - Outcome
    * - Two requests of one source in one cycle
      - decided in sequence, lane 0 first. If lane 0 is NACKed with reason 2,
-       3 or 4, the source is flagged and lane 1 is NACKed with reason 1 with a
-       count of 2. If lane 0 is admitted, lane 1 is decided with lane 0's
-       admission counted.
+       3 or 4, the source is flagged and lane 1 is NACKed with reason 1, and
+       the source's retry grant later carries a count of 2. If lane 0 is
+       admitted, lane 1 is decided with lane 0's admission counted.
    * - Two requests of one source in back-to-back cycles
      - the second is decided with every decision of the first counted. A
        source NACKed in the first cycle is flagged for the second, and it is
-       listed once.
+       listed once with a count of 2.
    * - Requests of one class or the pool at the limit, in one cycle or in
        back-to-back cycles
      - each admission counts against the quota and the pool for every later
        request, so ``in_use[c]`` never passes ``quota[c]``. At 99 of a quota of
        100, two pairs of class-1 requests from four unflagged sources in
        back-to-back cycles give one admission and three NACKs with reason 2.
-   * - A retried request and another request of the same source in one cycle
-     - lane 0 first. A non-matching request on lane 0 is NACKed with reason 1.
-       A retried request on lane 0 that is admitted unflags the source, and
-       lane 1 is then an ordinary request.
-   * - The same source and sequence number on both lanes in one cycle, with
-       a matching retry grant
-     - lane 0 is the retried request. Lane 1 finds the grant used. It is an
-       ordinary request if lane 0 was admitted, and it is NACKed with reason 1
-       otherwise.
+   * - Two unflagged sources NACKed in one cycle
+     - lane 0's source is listed first and receives its retry grant first
+   * - A retry grant issued in the cycle of an ordinary request, with one slot
+       (or one class place) left
+     - the retry grant takes it, and the ordinary request is NACKed with
+       reason 3 (or 2)
+   * - A retried request and another request of the same source, in one cycle
+       or in back-to-back cycles
+     - lane 0 (or the earlier cycle) first. A non-matching request first is
+       NACKed with reason 1. A retried request first that is admitted
+       unflags the source, and the other is then an ordinary request, which
+       is never NACKed with reason 1.
+   * - The same retried request twice, on both lanes or back to back, with a
+       matching retry grant
+     - the first is the retried request. The second finds the grant used. It
+       is an ordinary request if the first was admitted, and it is NACKed
+       with reason 1 otherwise.
+   * - A retried request whose header class differs from its retry grant's
+     - charged to the retry grant's class (section 5.2)
+   * - A retried request without a bank
+     - NACK reason 4, the grant expires, and the next retry grant carries the
+       same sequence number and count
    * - A retried request in its grant's expiry cycle
      - matched, and admitted if a bank is left (section 5.4). The grant does
        not expire in that cycle.
    * - A retried request after its grant expired
      - NACK reason 1, count + 1, and the source waits for its next retry
        grant
+   * - A retried request that matches before its grant is taken, or a resend
+       on the source's own timeout that matches
+     - admitted. The grant taken later is stale and is dropped by the source.
    * - A retried request whose sequence number differs from the grant
      - NACK reason 1, count + 1
+   * - A retry grant and the NACK that it answers
+     - order free. The retry grant may be taken up to two cycles before the
+       NACK word is sampled.
+   * - A list head whose class is at quota, with later sources whose classes
+       have room
+     - no retry grant leaves until the head's class has room, and the head's
+       grant leaves first
    * - Slots return while ``retry_ready`` is 0, or two in one cycle
      - no retry grant is lost. Issue resumes from the list head as soon as the
        conditions of section 5.3 hold.
+   * - Pool watermark in force at 3,072 or more
+     - every ordinary request is NACKed with reason 3 or 4 and no retry grant
+       leaves until the value is lowered (section 5.3)
 
 9.2 Free Lanes
 --------------
@@ -1052,8 +1109,9 @@ The outcome where frees meet on one bank or one slot is given in this table.
    * - Case
      - Outcome
    * - Both frees of a cycle name one bank
-     - ``free0`` goes to the bank first and ``free1`` one cycle later. Both
-       release records leave, each on its own lane, and no free is lost.
+     - ``free0`` goes to the bank first and ``free1`` one cycle later, with
+       priority in that cycle. Both release records leave, each on its own
+       lane, and no free is lost.
    * - Both frees of a cycle name one slot
      - ``free0`` is legal if the slot is owned, and ``free1`` follows one cycle
        later and is dropped as a double free.
@@ -1063,9 +1121,10 @@ The outcome where frees meet on one bank or one slot is given in this table.
        only in the cycle of that push, and the pop then owns it again.
        Ownership is never shared.
    * - A free of a slot whose grant has not left
-     - legal if the bank checks the free after the slot's pop cycle (which sets
-       the owned bit), and dropped as a double free otherwise. A host cannot
-       know the slot before its grant, and the testbench never does this.
+     - legal if it reaches the bank at least one cycle after the slot's pop
+       cycle (which sets the owned bit), and dropped as a double free
+       otherwise. A host cannot know the slot before its grant, and the
+       testbench never does this.
    * - A double free
      - dropped, no release record, ``CNT_DOUBLE_FREE`` + 1, ``IRQ_STATUS`` bit
        0 set
@@ -1073,8 +1132,9 @@ The outcome where frees meet on one bank or one slot is given in this table.
      - dropped as a bad slot, no release record, ``CNT_BAD_SLOT`` + 1,
        ``IRQ_STATUS`` bit 1 set
    * - ``rel*_ready`` held at 0
-     - records wait in the lane's release FIFO, and ``free*_ready`` of that
-       lane falls once its FIFO and frees in flight fill it. No record is lost.
+     - records wait in the lane's store and output register, and
+       ``free*_ready`` of that lane falls after the 11 legal frees of
+       section 4.3. No record is lost.
 
 9.3 Registers
 -------------
@@ -1092,11 +1152,14 @@ table.
      - order free for requests accepted before ``axi_bvalid`` of the write is
        seen. Requests accepted later use the new value.
    * - A counter read while the counter increments
-     - order free within the window of section 6.3
+     - the count held at the ``axi_clk`` edge that raises ``axi_rvalid``
+       (section 6.3)
    * - A write of 1 to an ``IRQ_STATUS`` bit in the cycle of its event
      - the bit stays set
-   * - A read and a write of one register in one cycle
-     - write first, and the read returns the new value
+   * - A read and a write of one register
+     - when both wait together, write first, and the read returns the new
+       value. A read passed to the core domain before the write arrived
+       returns the old value.
    * - A write to ``RETRY_TIMEOUT`` while timers run
      - running timers keep their value, and grants taken later use the new one
    * - A core reset during an AXI transaction

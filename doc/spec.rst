@@ -32,59 +32,120 @@ the structure behind them.
 ----------
 
 The design has two levels, which every file, limit and configuration names as
-follows.
+follows. The cell counts are the plan's estimates and the counts of the first
+synthesis with OpenROAD-flow-scripts (own cells of each level, macros not
+counted).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 22 14 40
+   :widths: 11 11 18 12 14 34
 
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Cells, plan
+     - Cells, first synthesis
      - Macros
    * - Partition
      - ``rbm_bank``
      - ``u_bank0`` to ``u_bank3``
      - 19,000
+     - 17,202
      - ``u_freelist``, ``u_desc0`` to ``u_desc3``
    * - Top
      - ``rbm_top``
      - design top
      - 15,000
+     - 38,644
      - ``u_retry0`` to ``u_retry3``
 
-The total is 4 x 19,000 + 15,000 = 91,000 placed cells and 4 x 5 + 4 = 24
-macros. Every macro is a ``fakeram_256x64`` inside the wrapper
-``rbm_sram_256x64``, whose macro instance is ``u_mem``. The wrappers are
-instantiated directly in their level's module, so the macro paths are
-``u_bank0/u_desc2/u_mem`` and ``u_retry1/u_mem``, for example. The logic that
-drives them sits in sub-units and reaches the wrappers through ports.
+The block has 4 x 5 + 4 = 24 macros. Every macro is a ``fakeram_256x64``
+inside the wrapper ``rbm_sram_256x64``, whose macro instance is ``u_mem``. The
+wrappers are instantiated directly in their level's module, so the macro paths
+are ``u_bank0/u_desc2/u_mem`` and ``u_retry1/u_mem``, for example. The logic
+that drives them sits in sub-units and reaches the wrappers through ports.
 
 2.2 Slots per Bank
 ------------------
 
 ``SLOTS_PER_BANK`` is 768 (package ``rbm_pkg``), so the pool holds
-4 x 768 = 3,072 slots. The accepted range is 768 to 1,024, and the low end is
-chosen because of the descriptor store. A bank must write one descriptor (for a
-pop) and read one (for a free) in every cycle, and its four descriptor macros
-are single-port. The macros give 256 rows of four places, and 768 slots put
-three slots in each row. When a pop writes a descriptor, at most two places of
-its row hold live descriptors of the row's other two slots and at most one
-macro is being read, which leaves at least 4 - 2 - 1 = 1 place for the write.
+4 x 768 = 3,072 slots. The value is fixed by the descriptor store. A bank must
+write one descriptor (for a pop) and read one (for a free) in every cycle, and
+its four descriptor macros are single-port. The macros give 256 rows of four
+places, and 768 slots put three slots in each row, which leaves one spare place
+per row. When a pop writes a descriptor, at most two places of its row hold
+live descriptors of the row's other two slots and at most one macro is being
+read, which leaves at least 4 - 2 - 1 = 1 place for the write.
 
 At 1,024 slots every row is full, a write and a read can meet on one macro, and
 a write buffer is needed. A host that keeps freeing slots of the macro that the
 next pops write fills such a buffer, the bank drops out of steering, and the
-rate of two admissions per cycle is lost. The smaller pool costs capacity only.
-The macro count, the rate and the latency are unchanged, and 768 is a multiple
-of 16, as every setting must be.
+rate of two admissions per cycle is lost. Any value between 768 and 1,024
+leaves some rows full and has the same fault. The smaller pool costs capacity
+only. The macro count, the rate and the latency are unchanged.
 
-2.3 Targets
+2.3 Size at First Synthesis
+---------------------------
+
+The block holds 4 x 17,202 + 38,644 = 107,452 cells at first synthesis, against
+the plan's 91,000. The bank has 3,036 flip-flops and 101 clock gates, and the
+top 6,533 flip-flops and 123 clock gates of its own.
+
+The bank is 1,798 cells below its estimate because it holds 768 slots rather
+than 1,024, which shortens the owned bitmap and the place table, and because it
+has no descriptor write buffer. The top is 23,644 cells above its estimate.
+Most of the difference lies in the NACK-pending vector (1,024 flip-flops with
+two read ports and forwarding of staged writes), the retry grant table, the
+12-entry write queue in front of the retry macros and the forwarding logic of
+lookup and decide. The top's units at generic synthesis (before mapping to
+ASAP7 cells, so below the total above) are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - NACK-pending vector
+     - 5,007
+     - 1,048
+   * - retry control (grant table, list, issue)
+     - 6,358
+     - 1,389
+   * - lookup
+     - 3,452
+     - 221
+   * - decide
+     - 3,444
+     - 569
+   * - retry write queue
+     - 2,799
+     - 790
+   * - retry read-modify-write engine
+     - 1,006
+     - 210
+   * - return stage
+     - 312
+     - 234
+   * - request input
+     - 160
+     - 132
+   * - free path, release, registers, AXI4-Lite and resets
+     - 6,628
+     - 1,940
+
+The plan named ``SLOTS_PER_BANK`` as the parameter that sets the size. It is
+fixed at 768 by the descriptor placement rule (section 2.2), so it is not
+raised to bring the bank toward its estimate or the block toward 91,000 cells.
+No logic is added to reach a size.
+
+2.4 Targets
 -----------
 
 The targets below hold at SS, 0.63 V and 100 C, with hold also checked at FF.
-Port budgets are given in the Ceyhan-RBM Interface Specification, section 2.
+Port budgets are given in the Ceyhan-RBM Interface Specification, section 2,
+and those of the bank in section 6.8.
 
 .. list-table::
    :header-rows: 1
@@ -151,19 +212,22 @@ The chip's clock controller divides ``axi_clk`` by two from ``clk``, and every
 rising edge of ``axi_clk`` coincides with a rising edge of ``clk`` at the block
 pins. The constraints declare ``axi_clk`` as a clock generated from ``clk``, so
 paths between the domains are timed as single-cycle synchronous paths and no
-synchronizer is used. Either of the two possible phases is allowed. A signal
-that passes from the ``clk`` domain to the ``axi_clk`` domain must therefore be
-held for two ``clk`` cycles or be captured into a register that holds it.
+synchronizer is used. Either of the two possible phases is allowed, because the
+two domains exchange only levels under a four-phase handshake (section 8).
 
 All flip-flops have a synchronous reset or none, because the ASAP7 scan
 flip-flops have no asynchronous reset. ``rst_n`` is registered once at the top
 edge (``rst_q``), and the top logic uses that copy. Each bank receives its own
-copy ``bank_rst_n[i]`` from one more flip-flop in the top. ``axi_aresetn`` is
-registered once on ``axi_clk``. The ``ready`` flip-flops of the request and
-free lanes are the exception. They are cleared directly by the unregistered
-``rst_n``, so they fall at the first edge that samples the reset. The same
-holds for ``axi_awready``, ``axi_wready`` and ``axi_arready`` and the
-unregistered ``axi_aresetn``.
+copy ``bank_rst_n[i]`` from one more flip-flop in the top. A second copy of
+``rst_q`` extends the reset seen by the AXI side (``core_up``) by one cycle, so
+that it is low for at least two ``clk`` cycles and every ``axi_clk`` edge
+pattern samples it. ``axi_aresetn`` is registered once on ``axi_clk``.
+
+Some flip-flops are cleared from the unregistered reset pins, so that they
+change at the first edge that samples the reset. They are the ``ready``
+flip-flops of the request and free lanes and the bank-ready flag (from
+``rst_n``), and ``axi_awready``, ``axi_wready``, ``axi_arready``,
+``axi_bvalid`` and ``axi_rvalid`` (from ``axi_aresetn``).
 
 The design has no multicycle path and no false path inside a clock. Any that is
 added later needs a proof or a testbench assertion.
@@ -175,7 +239,7 @@ added later needs a proof or a testbench assertion.
 ----------
 
 A request passes six stages, whose cycles count from acceptance. Cycle 0 ends
-at the acceptance edge, and cycle k ends k edges later. The latency at the
+at the acceptance edge n, and cycle k ends at edge n + k. The latency at the
 ports follows from this table and is stated in the Ceyhan-RBM Interface
 Specification, section 4.2.
 
@@ -194,108 +258,172 @@ Specification, section 4.2.
    * - 1
      - lookup
      - top
-     - NACK-pending bit read, retry grant table matched, class and pool
-       state read, all registered
+     - NACK-pending bit, retry grant match, class and pool room and
+       same-source compares, all registered (section 4.2)
    * - 2
      - decide
      - top, centre
-     - admit or NACK, bank choice registered on ``pop_valid`` and
-       ``pop_header``
+     - admit or NACK, bank choice, counters, list and table updates,
+       ``pop_valid`` and ``pop_header`` registered
    * - 3
      - pop
      - bank
-     - head popped with push bypass, owned bit set, descriptor written,
-       slot registered on ``pop_slot``
+     - head popped with push bypass, owned bit set, slot registered on
+       ``pop_slot`` (the descriptor is written two cycles later, section 6.2)
    * - 4
      - return
      - top
-     - slot captured from the bank
+     - ``pop_slot`` of the chosen bank taken through a one-hot select, grant
+       word formed
    * - 5
      - grant
      - top, west
      - ``gnt*_valid`` and ``gnt*_data`` registered
 
 A NACKed request passes cycles 3 and 4 in delay registers, so every request
-takes the same time. The latency bound of section 2.3 leaves two stages spare
-for wire pipelining across the top.
+takes the same time. The pending-bit writes made in decide are applied to the
+vector at edge n + 3, and lookup forwards them until then. The latency bound of
+section 2.4 leaves two stages spare.
 
 4.2 Lookup
 ----------
 
-Lookup reads the NACK-pending bit of each lane's source from a 1,024-bit vector
-in flip-flops and compares the source and sequence number with the 16 entries
-of the retry grant table. It also reads the class in-use count and class
-reservation of each request's class, the pool count ``pool_free`` and the
-reservations held ``reserved_total``. Everything read is registered for decide.
+Lookup reads the NACK-pending bit of each lane's source from a 1,024-bit
+vector in flip-flops (a 1,024 to 1 read), with forwarding of the writes still
+staged. It compares each request with the 16 entries of the retry grant table
+on the source and on the source with its sequence number, and with the head
+and tail of the NACK-order list. The match is corrected for an entry filled at
+the end of the lookup cycle and for entries freed in it. Lookup also measures
+the room of the request's class (``quota[c] - in_use[c] - reserved_class[c]``)
+and of the pool (``pool_free - reserved_total - pool_wm``) from the counters,
+and it compares each source with the sources of the requests then in decide.
+Everything is registered for decide.
 
-4.3 Decide and Forwarding
--------------------------
+The values in force of the quotas and watermarks are registered one cycle
+after their register is written (section 8), and lookup measures room against
+them, so a new value acts on requests that enter lookup after that edge.
+
+4.3 Decide
+----------
 
 The decide stage owns every admission state: the NACK-pending vector, the class
-in-use counts and class reservations, the pool count and reservations, and the
-retry grant table. The values that lookup read are one cycle old. Decide
-corrects them by its own decisions of the previous cycle, and it corrects lane
-1 by lane 0's decision in the same cycle (same source, same class, same retry
-grant entry, and the pool). Two requests are therefore decided as if in
-sequence, lane 0 first. A source NACKed in the previous cycle counts as
-flagged, and the admissions of the previous cycle count against the quotas and
-the pool.
+in-use counts and class reservations, the pool count and reservations, the
+retry grant table and the NACK-order list. The values that lookup read are one
+cycle old. Decide corrects them by its own decisions of the previous cycle, and
+it corrects lane 1 by lane 0's decision in the same cycle, so the two requests
+are decided as if in sequence, lane 0 first (section 4.4). Each request is
+decided by the first of these rules that applies.
 
-Each request is decided by the first of these rules that applies.
-
-1. A request whose source and sequence number equal a valid retry grant entry
-   is the retried request. Matching and expiry are both resolved in decide,
-   and a matched entry does not expire in that cycle.
-2. A retried request takes any bank whose ``avail`` flag is 1. If none is left,
-   its entry is expired in that cycle (reservation and class reservation
-   released, source back to the NACK-order list tail with its oldest sequence
-   number and count, source still flagged), and the request is NACKed with
-   reason 4.
-3. A retried request with a bank is admitted. Its reservation and class
-   reservation are consumed, the class in-use count is incremented, the
-   source's NACK-pending bit is cleared and the entry is freed.
+1. A request whose source and sequence number equal a retry grant entry is the
+   retried request. An entry matches from the cycle after it is filled,
+   whether or not its grant has been taken. Decide uses the match from lookup
+   only if the entry has not been freed since (by an admission, a retried
+   request without a bank or an expiry) and lane 0 has not used it in the
+   same cycle. An entry matched in decide does not expire in that cycle.
+2. A retried request takes a bank whose ``avail`` flag is 1. If none is left,
+   its entry is freed as if expired in that cycle. The reservation and class
+   reservation are released, the source returns to the NACK-order list tail
+   with its oldest sequence number and its count unchanged and stays flagged,
+   and the request is NACKed with reason 4.
+3. A retried request with a bank is admitted and charged to the class stored
+   in its entry, whatever class its header carries. The entry's reservation
+   and class reservation are consumed, ``in_use`` of that class is
+   incremented, the source's NACK-pending bit is cleared and the entry is
+   freed. The descriptor written to the bank carries the entry's class in bits
+   38:36, so the free decrements the same count.
 4. Any other request of a flagged source is NACKed with reason 1, and the
-   source's NACK count is incremented (saturating).
+   source's NACK count is incremented (saturating at 4,095).
 5. An ordinary request is NACKed with reason 2 unless
    ``in_use[c] + reserved_class[c] < quota[c]``, then with reason 3 unless
    ``pool_free - reserved_total > pool_wm``, then with reason 4 unless a bank
-   with ``above_wm`` at 1 is left by the other lane. Otherwise it is admitted
-   and the class in-use count is incremented.
+   with ``above_wm`` at 1 is left. Otherwise it is admitted and ``in_use[c]``
+   is incremented.
 6. A NACK with reason 2, 3 or 4 of an unflagged source sets its NACK-pending
    bit and appends it to the NACK-order list tail with its sequence number,
    class and a count of 1.
 
-Every admission, ordinary or retried, decrements ``pool_free`` in decide.
-``quota[c]``, ``pool_wm`` and the bank watermark are the values in force, which
-the register block computes and registers (section 8). For example, source 37
-sends sequence numbers 500 and 501 in back-to-back cycles while its class is at
-quota. Number 500 is NACKed with reason 2, which flags the source and lists it
-with a count of 1. Number 501 sees the flag through the forwarding path and is
-NACKed with reason 1, and the count becomes 2. The source is listed once and is
-later offered number 500.
+Every admission decrements ``pool_free`` in decide. A retry issue made in the
+decide cycle, or in the cycle before, counts against the pool and against the
+issued head's class as if already reserved, so the issue wins the last slot
+above the watermark or the quota (section 5.3). ``quota[c]``, ``pool_wm`` and
+the bank watermark are the values in force.
 
-4.4 Steering
+For example, source 37 sends sequence numbers 500 and 501 in back-to-back
+cycles while its class is at quota. Number 500 is NACKed with reason 2, which
+flags the source and lists it with a count of 1. Number 501 sees the flag
+through the forwarding path and is NACKed with reason 1, and the count
+becomes 2. The source is listed once and is later offered number 500 with
+count 2.
+
+4.4 Forwarding
+--------------
+
+The corrections that make lookup's one-cycle-old values exact are given in
+this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - State
+     - Correction
+   * - NACK-pending bit
+     - Lookup forwards staged writes by source compare, lane 1's over lane
+       0's. Decide applies the previous decide cycle's set or clear through
+       the compares made in lookup. Lane 1 of the same source sees lane 0's
+       outcome (a new NACK sets the bit, a retried admission clears it).
+   * - Retry match
+     - Lookup adds the entry filled at the end of its cycle and removes
+       entries freed in it. Lane 1 loses an entry that lane 0 matched.
+       Decide drops a match whose entry was freed after lookup (rule 1).
+   * - Class and pool room
+     - Lookup's value plus the registered change of the previous decide
+       cycle. Both lanes count a retry issue of the same cycle. Lane 1 also
+       counts lane 0's ordinary admission, the class reservation released by a
+       retried lane 0 without a bank, and lane 0's effect on the pool.
+   * - Room of the list head for an issue
+     - Measured one cycle ahead for the registered head class, plus the
+       registered class change, so the head must have been unchanged for two
+       cycles before it is issued.
+   * - NACK count
+     - Every count increment of a cycle goes where the source's record is at
+       the end of that cycle: a table entry (including one filled in the
+       cycle), the list head, tail or the head being fetched, an entry
+       re-listed in the cycle, lane 0's new record (for lane 1), the link
+       write of a tail overtaken in the cycle, or otherwise a count update in
+       the write queue.
+   * - Retry macros
+     - A count update folds into a read-modify-write of the same source
+       already in flight. A head fetch takes over the queued updates of its
+       source (counts summed, a queued link write forwarded instead of a macro
+       read). A fetch waits for an update in flight or a pending expiry link
+       write of its source.
+
+4.5 Steering
 ------------
 
-Decide chooses the banks of both lanes in the same cycle, and the two lanes
-always receive different banks. Retried requests choose first, then ordinary
-ones. A rotating priority pointer over the four banks sets the search order and
-advances in each cycle in which an ordinary request was admitted. The choice is
-registered as one ``pop_valid`` bit per bank with its ``pop_header``, and the
-bank pops in the next cycle.
+Decide chooses the banks of both lanes in the same cycle, and two requests never
+receive the same bank. A rotating pointer over the four banks sets the search
+order and advances by one in each cycle with an ordinary admission. Banks are
+chosen in this order: retried request of lane 0, retried request of lane 1,
+ordinary request of lane 0, ordinary request of lane 1. A retried request takes
+the first bank from the pointer whose ``avail`` is 1, an ordinary request the
+first whose ``above_wm`` is 1, and each skips banks already taken in the cycle.
+The choice is registered as one ``pop_valid`` bit per bank with its
+``pop_header``, and the bank pops in the next cycle.
 
 Each bank drives two registered flags. ``above_wm`` is 1 while the bank's free
 count exceeds the bank watermark in force, and ``avail`` is 1 while the free
-count is at least 4. Because the flags are registered and a bank takes at most
-one pop per cycle, up to three pops can act on a bank beyond the count that its
-flag showed. ``avail`` covers them for retried requests, and the floor of 8 on
-the bank watermark covers them for ordinary ones, so a pop never finds its bank
-empty. The pool watermark in force is at least four bank watermarks plus 8, so
-the slots above the bank watermarks always cover the reservations.
+count is at least 4. The top registers both flags once more in the decide
+stage before it uses them. A bank takes at most one pop per cycle, so up to
+three pops can act on a bank beyond the count that the registered flag showed.
+``avail`` covers them for retried requests, and the floor of 8 on the bank
+watermark covers them for ordinary ones, so a pop never finds its bank empty.
+The pool watermark in force is at least four bank watermarks plus 8, so the
+slots above the bank watermarks always cover the reservations.
 
-Steer to pop and flag to steer are single-cycle paths between the levels. Both
-start at flip-flops, the decide stage is placed at the centre of the band, and
-flat timing across the hierarchy covers both.
+Steer to pop and flag to steer are single-cycle paths between the levels, each
+from a flip-flop to a flip-flop. Their budgets are derived in section 6.8.
 
 5 Retry Engine
 ==============
@@ -303,30 +431,31 @@ flat timing across the hierarchy covers both.
 5.1 NACK-Order List
 -------------------
 
-The NACK-order list is a linked list of sources in the four retry macros. Each
-source has one word, in macro ``source[1:0]`` at address ``source[9:2]``, with
-its oldest NACKed sequence number, its NACK count, its traffic class and the
-next source in the list (section 9). The head, the tail and the length are held
-in flip-flops. The tail word stays in flip-flops until the next append supplies
-its link, and it is then written. Every source can be listed at most once,
-because only an unflagged source is appended and an expired one is returned to
-the tail after leaving the list.
+The NACK-order list is a linked list of sources. Each source has one 64-bit
+word in the retry macros, in ``u_retry{source[1:0]}`` at address
+``source[9:2]``, with its oldest NACKed sequence number, NACK count, traffic
+class and the next source in the list (section 9). A word has no valid bit.
+Membership is held by the pending bit and the list state, and a word is read
+only after it has been written.
 
-5.2 Update Pipeline and Back-Pressure
--------------------------------------
+The list state is held in flip-flops: the length (11 bits), the head entry with
+its next pointer and the tail entry. A list of one entry lives in the tail
+flip-flops. An append writes the old tail's word with its link and keeps the
+new tail in flip-flops until the next append supplies its link. After a pop
+with three or more entries, the entry after the new head is fetched from the
+macros or from the write queue. Appends of one cycle reach the tail in the
+order expiry re-list, lane 0, lane 1. Every source is listed at most once,
+because only an unflagged source is appended and an expired one is returned to
+the tail after it has left the list.
+
+5.2 Write Queue and Back-Pressure
+---------------------------------
 
 A decide cycle makes at most one list update per lane (an append or a count
-increment), and each expiry adds an append. The updates enter a write queue in
-front of the retry macros. A read-modify-write pipeline reads a source's word,
-applies the update and writes the word back, and it forwards queued values to
-later reads of the same source. Two updates that map to one macro in one cycle
-are served one after the other from the queue.
-
-``req*_ready`` falls while the queue lacks room for the updates of every
-request already accepted, counting each accepted request as one update. An
-accepted request never stalls, so the latency stays fixed and the request lanes
-need no skid buffer. Under traffic without NACK storms ``req*_ready`` stays at
-1. The figures of the pipeline are given in this table.
+increment). The updates enter a write queue in front of the retry macros,
+which performs one read-modify-write at a time. An expiry link write has its
+own register, which takes the macro port ahead of the queue. The figures of
+the queue are given in this table.
 
 .. list-table::
    :header-rows: 1
@@ -334,14 +463,28 @@ need no skid buffer. Under traffic without NACK storms ``req*_ready`` stays at
 
    * - Figure
      - Value
-   * - Stages of the read-modify-write pipeline
-     - open
-   * - Write queue depth (updates)
-     - open
-   * - Free queue places at which ``req*_ready`` falls
-     - open
+   * - Queue entries (live, kind, source, 51-bit word), kept in order
+     - 12
+   * - Pushes and pops per cycle
+     - 2 and 1
+   * - Macro accesses per cycle, over all four retry macros
+     - 1 (one shared port register)
+   * - Read-modify-writes in flight
+     - 1, about 4 cycles each
 
-.. TODO: figure from RTL
+``req*_ready`` is one flip-flop value for both lanes. Every accepted request
+makes at most one queue push, in its decide cycle. The committed count is the
+queued updates plus the requests in lookup and in decide, plus 2 while
+``req*_ready`` is 1. ``req*_ready`` is 1 after the next edge when
+the core is up and the committed count plus 2 is at most 12. The queue can
+therefore never overflow (asserted), and an accepted request never stalls, so
+the latency stays fixed and the request lanes need no skid buffer. At full rate
+the committed count is the queue plus 6, so ``req*_ready`` stays at 1 while at
+most 4 updates are queued.
+
+Count updates of distinct sources on one macro drain at about one per 4 cycles
+while up to two per cycle arrive. In the worst case ``req*_ready`` is then 0
+for about 7 cycles in 8. Under traffic without NACK storms it stays at 1.
 
 5.3 Retry Issue
 ---------------
@@ -350,44 +493,76 @@ Retry grants are issued by level, not on the event of a returning slot. In every
 cycle in which these conditions all hold, the list head is popped into a retry
 grant:
 
-* the NACK-order list is not empty,
+* the NACK-order list is not empty and its head has been in place for two
+  cycles,
 * the retry grant table has a free entry,
 * the retry output register is free,
 * ``pool_free - reserved_total > pool_wm``, and
 * the head's class has room, ``in_use[c] + reserved_class[c] < quota[c]``.
 
-The issue reserves one slot (``reserved_total`` + 1) and one class place
-(``reserved_class[c]`` + 1), fills a table entry and raises ``retry_valid``.
-Slots that return while ``retry_ready`` is low, or two in one cycle, are
-therefore never lost to the list. A head that lacks class room blocks the list
-until its class frees a slot. The quota in force is at least 1 for this reason,
-because a quota of 0 would block the head for ever. An issue reads the head
-word to find the next head.
+The issue is tested on the registered counts, with no margin for the lanes,
+and both lanes of the decide stage count it (section 4.3). The first cycle in
+which the head is ready and one slot and one class place are free above the
+limits therefore issues the grant, whatever ordinary traffic does, and the
+list cannot be starved.
+
+An issue decided in cycle c takes its reservation (``reserved_total`` + 1 and
+``reserved_class[c]`` + 1) at the edge that ends cycle c. The list pop, the
+table fill and the retry output register follow at the next edge, where
+``retry_valid`` rises. Slots that return while ``retry_ready`` is low, or two
+in one cycle, are never lost to the list. The issue rates are given in this
+table.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Figure
-     - Value
-   * - Cycles per retry grant issued (head word read included)
-     - open
+   * - Case
+     - Cycles per retry grant
+   * - next head already in flip-flops (best case)
+     - 3
+   * - next head forwarded from the write queue
+     - about 5
+   * - next head read from a retry macro
+     - about 8
 
-.. TODO: figure from RTL
+Only the list head is issued. A head whose class is at quota holds back every
+later source, of any class, until its own class has room. This keeps strict
+NACK order. The quota in force is at least 1 for the same reason, because a
+quota of 0 would hold the head for ever.
 
-5.4 Retry Grant Table
----------------------
+Issue also needs ``pool_free - reserved_total > pool_wm``, so no grant is issued
+while the pool watermark in force is at or above the pool size. Retry liveness
+therefore holds only below it. Larger values are legal register contents, and
+their effect at the ports is given in the Ceyhan-RBM Interface Specification,
+section 5.3.
 
-The retry grant table holds each outstanding retry grant in flip-flops. It has
-16 entries of source (10 bits), sequence number (26), NACK count (12), class
-(3), timer (16) and a valid bit. The timer is loaded with ``RETRY_TIMEOUT`` when
-``retry_data`` is taken by the host, and it counts down once per cycle. An entry
-whose timer reaches 0 expires. Its reservation and class reservation are
-released, and its source stays flagged and returns to the list tail with its
-sequence number and count. A NACK with reason 1 of a source whose grant is
-outstanding increments the entry's count, and that count is the one that
-returns to the list. The list takes, in one cycle, the appends of both lanes
-and of every entry that expires in that cycle.
+5.4 Retry Grant Table and Expiry
+--------------------------------
+
+The retry grant table holds each outstanding retry grant in flip-flops. Its 16
+entries hold a valid bit, an armed bit, two due bits, the source (10 bits),
+sequence number (26), NACK count (12), class (3) and a 16-bit deadline. The
+identity fields and the deadline sit behind clock gates. The retry grant
+carries the count as it stood at the start of its issue cycle. A reason 1 NACK
+decided in the issue cycle, or later while the entry is outstanding,
+increments the entry's count, which shows only in a later grant after an
+expiry.
+
+An entry is armed at the edge at which the host takes its ``retry_data``, and
+its deadline is then set to the free-running cycle count plus
+``RETRY_TIMEOUT`` in force. An armed entry falls due when the count reaches the
+deadline and expires at the next edge (take edge plus ``RETRY_TIMEOUT`` plus
+1), or later when several entries fall due together or the expiry link register
+is busy. Only armed entries expire. An entry that is matched and freed before
+its grant is taken leaves that grant to go out later unarmed. It is then a
+stale grant, which the source drops (Ceyhan-RBM Interface Specification,
+section 5.4).
+
+On expiry the reservation and class reservation are released, and the source
+stays flagged and returns to the list tail with its oldest sequence number and
+its count. ``ev_retry_expired`` counts every expiry, those of retried requests
+without a bank included, one per cycle with a backlog of up to 3.
 
 6 Bank Partition
 ================
@@ -428,7 +603,7 @@ The partition ``rbm_bank`` has the ports below. All outputs are registered.
    * - ``bank_wm``
      - in
      - 10
-     - bank watermark in force (at least 8), static between writes
+     - bank watermark in force (8 to 1,021), static between writes
    * - ``pop_valid``
      - in
      - 1
@@ -500,7 +675,7 @@ The partition ``rbm_bank`` has the ports below. All outputs are registered.
    * - ``ecc_uncorrectable``
      - out
      - 1
-     - one-cycle pulse, double-bit error detected in a free-list word
+     - one-cycle pulse, uncorrectable error in a free-list word
 
 The top sends at most one pop per cycle, and only to a bank whose flag allowed
 it (``avail`` for a retried request, ``above_wm`` for an ordinary one). The bank
@@ -511,146 +686,291 @@ neither before.
 6.2 Pop
 -------
 
-A pop in cycle 3 takes the top entry of the free list head, sets the slot's
-owned bit, writes ``pop_header`` into a free place of the slot's row and
-registers the local slot on ``pop_slot``, which is valid in cycle 4. A pop and a
-push in the same cycle bypass through the head, so the pop receives the pushed
-slot and the head pointer is unchanged. A local slot ``s`` lies in row
-``s[7:0]`` as member ``s[9:8]`` (0, 1 or 2). Local indices 768 to 1,023, with
-``s[9:8]`` = 3, do not exist.
+A local slot ``s`` lies in row ``s[7:0]`` as member ``s[9:8]`` (0, 1 or 2).
+Local indices 768 to 1,023, with ``s[9:8]`` = 3, do not exist. A pop runs
+through four cycles, P0 to P3, given in this table. P0 is cycle 3 of the
+request pipeline, the cycle in which ``pop_valid`` is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Cycle
+     - Work
+   * - P0
+     - The pop takes this cycle's push if there is one (bypass), else the top
+       register of the head. ``pop_slot`` and ``pop_slot_valid`` are
+       registered, and the owned bit is set at the end of the cycle. The
+       header, the head level, the top register, the free count and the flags
+       are registered. The row lookup (owned bits and places of the row's three
+       members) is registered, with compares of the row against the pops in P1
+       and P2.
+   * - P1
+     - The place is chosen (section 6.5). The macro enables, address and
+       write data are registered.
+   * - P2
+     - The descriptor is written into the chosen macro. The place table is
+       written at the end of the cycle.
+   * - P3
+     - The place is held one more cycle, for forwarding to the free path.
 
 6.3 Free List
 -------------
 
-The free list is a LIFO of 10-bit local slot indices. Its top three words (12
-entries) are held in flip-flops, and the rest are stored four entries to a word
-in ``u_freelist``. A full free list needs (768 - 12) / 4 = 189 macro words of
-the 256. The head spills one word to the macro or fills one word from it per
-access, and its thresholds are chosen so that a spill and a fill are never
-needed in one cycle.
+The free list is a LIFO of 10-bit local slot indices. Its head holds 12 entries
+in flip-flops plus a top register, which is kept in binary and one-hot form.
+The rest is stored four entries to a word in ``u_freelist``, which holds at
+most 192 of its 256 words. A pop and a push in one cycle bypass through the
+head and leave its level unchanged.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
+A spill is decided when the head holds 10 or more entries. At that edge the
+bottom four entries are encoded into the write register, the head shifts down
+by one word and the word count goes up by one, and the macro is written in the
+next cycle. A fill is decided when the head holds 4 or fewer entries, no fill
+is in flight and the macro holds a word. At the decision edge t the read
+address (word count less 1) is registered and the count goes down by one. The
+macro is read in cycle t + 1, the raw word is registered at the end of t + 2,
+and in cycle t + 3 it is corrected and lands at the bottom of the head. The ECC
+pulses are registered at the end of t + 3.
 
-   * - Figure
-     - Value
-   * - Head entries at which a word is spilled
-     - open
-   * - Head entries at which a word is filled
-     - open
-
-.. TODO: figure from RTL
+The thresholds are chosen so that both operations always proceed. Four pops in
+a row after a fill decision still leave one entry when the word lands. With a
+push in every cycle the head holds at most 7 entries at landing and 12 after
+it. A spill leaves at least 5 entries, so a spill and a fill are never needed
+together, and one pop and one push per cycle always proceed.
 
 Each macro word carries its four entries under a (47,40) SEC-DED code
 (section 9). A single-bit error in a filled word is corrected and reported by a
-pulse on ``ecc_corrected``. A double-bit error is reported on
-``ecc_uncorrectable``, and the word's entries are used as read. After an
-uncorrectable error the free list may hold a wrong or repeated slot, and a core
-reset is the recovery.
+pulse on ``ecc_corrected``. Any other non-zero syndrome is reported on
+``ecc_uncorrectable``, and the word's entries are used as read (section 6.7).
 
 6.4 Owned Bitmap
 ----------------
 
-The owned bitmap holds one flip-flop per slot (768). A bit is set by the pop of
-its slot and cleared by a legal free, and the free check reads it. Its words
-are clock-gated.
+The owned bitmap holds one flip-flop per slot (768). A bit is set at the end of
+its slot's P0 and cleared by a legal free, and the free check reads it. Its 48
+words of 16 bits each have their own clock gate, and so have the 48 words of the
+place table.
 
-6.5 Descriptor Placement
-------------------------
+6.5 Descriptor Placement and Hazards
+------------------------------------
 
 Each row of the four descriptor macros holds the descriptors of its three slots
 in three of its four places (``u_desc0`` to ``u_desc3``, address = row). A
-2-bit place per slot is kept in flip-flops (768 x 2, clock-gated words). A
-descriptor counts as live from its write until the read for its slot's free has
-been issued. A pop writes to a place of its row that holds no live descriptor
-of the row's other two slots and is not the macro read in that cycle, and
-section 2.2 shows that one always exists. The choice among eligible places is
-free. One read and one write per bank per cycle always proceed, and no write
-buffer is needed.
+2-bit place per slot is kept in flip-flops (768 x 2, clock-gated words, no
+reset). A pop writes to the lowest place of its row that holds no live
+descriptor of the row's other two members and is not the macro that the free
+path reads in the write cycle. At most three places are excluded, so a place
+always exists, and one read and one write per bank per cycle always proceed
+with no write buffer.
+
+The hazards between the pop and free pipelines and their treatment are given
+in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Hazard
+     - Treatment
+   * - Descriptor write and read in one macro in one cycle
+     - the write's place excludes the macro read in that cycle
+   * - Free of a slot whose descriptor write is in flight
+     - a legal free sees the owned bit, so its F1 is at least P0 + 1 and its
+       read (F3) comes after the write (P2). A place not yet in the table is
+       forwarded in F2 from the P2 and P3 registers.
+   * - Slot freed and popped again back to back
+     - the push is in F3 and the new pop writes no earlier than F5. A second
+       free one cycle behind is forwarded to a double free, and one two
+       cycles behind sees the cleared bit.
+   * - Write onto a freed neighbour's place
+     - a row lookup that sees the neighbour's bit cleared happens at or after
+       that neighbour's F3, whose read has then been made
+   * - Two pops of one row within two cycles
+     - rows are compared in P0, and in P1 those members count as live with
+       places from the P2 and P3 registers
+   * - Owned bit set and cleared in one cycle
+     - always different bits
 
 6.6 Free Check and Result
 -------------------------
 
-A free of a local index with ``s[9:8]`` = 3 is dropped as a bad slot. A free of
-a slot whose owned bit is 0 is dropped as a double free. A legal free clears the
-owned bit, issues the descriptor read at the slot's place and pushes the slot
-onto the free list after the read is issued, so that a reallocation can never
-overwrite the descriptor before it is read. Every free, legal or not, leaves as
-a result after the same fixed latency, and results leave in free order.
+A free runs through five cycles, F0 to F4, given in this table. F0 is the
+cycle in which ``free_valid`` is 1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 8 92
 
-   * - Figure
-     - Value
-   * - Cycles from ``free_valid`` to ``result_valid`` (bounded in section 7)
-     - open
+   * - Cycle
+     - Work
+   * - F0
+     - Slot, lane and a one-hot slot select are registered.
+   * - F1
+     - The owned bit and the place are looked up (AND-OR over 768 entries)
+       and registered. The slot is compared with the free in F2 and with the
+       pops in P1 and P2.
+   * - F2
+     - The free is legal if valid, ``slot[9:8]`` is not 3 and the slot is
+       owned, unless a legal free of the same slot is one cycle ahead. The
+       place is forwarded from a pop in P2 or P3 of the same slot. A legal free
+       clears its owned bit at the end of the cycle and registers its
+       descriptor read and its push.
+   * - F3
+     - The descriptor macro is read and the slot is pushed onto the free list.
+       A pop in this cycle can take it through the bypass.
+   * - F4
+     - The read data is picked by a 4-way AND-OR on the registered place and
+       registered into ``result_desc`` with the other result fields.
 
-.. TODO: figure from RTL
+``result_valid`` is 1 in cycle F0 + 5 for every free, legal or not, so results
+leave in free order. A free of a local index with ``s[9:8]`` = 3 is dropped as
+a bad slot, and a free of a slot whose owned bit is 0 as a double free. A free
+that reaches the bank one cycle before its slot's pop counts as a double free
+(a host cannot know the slot then).
+
+6.7 Limits
+----------
+
+The free list is protected by its code only. The entries of a word with an
+uncorrectable error are used as read, so the bank may then duplicate or lose a
+slot until the next core reset, or grant a local slot of 768 or more, for which
+no descriptor is written and no owned bit is set. Errors in word bits 63:47 are
+not detected, because those bits are written 0 and not checked. The place table
+has no reset. Its value is unknown until each slot's first pop and never
+reaches an output.
+
+6.8 Port Budgets
+----------------
+
+The top launches every bank input from a flip-flop and captures every bank
+output in one, so each crossing is one core cycle split between the levels.
+The top's share of a plain crossing is its register's clock to output or setup
+plus about 230 um of buffered wire across the band, 350 ps in all. The bank's
+budgets are given in this table (external share, ``func`` mode).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Ports
+     - Outside the bank
+     - Left to the bank (after 35 ps uncertainty)
+   * - every data input (pop, free, ``rst_n``, ``bank_wm``, scan)
+     - 350 ps
+     - 791 ps
+   * - ``pop_slot*``, ``init_done``, result and ECC outputs
+     - 350 ps
+     - 791 ps
+   * - ``above_wm``, ``avail``
+     - 800 ps
+     - 341 ps
+
+The bank drives ``above_wm`` and ``avail`` straight from a flip-flop, so 341 ps
+covers its clock to output and the pin route. The decide stage registers both
+flags on arrival, so the top's share of 800 ps is wider than its path needs. In
+``shift`` mode every bank port has 4,000 ps outside.
 
 7 Free Path and Release
 =======================
 
-A free is registered at the east edge and enters its lane's two-entry skid
-buffer, whose registered ``free*_ready`` falls when the buffer holds one entry.
-The router takes the bank from ``slot[11:10]`` and the local slot from
-``slot[9:0]`` and sends at most one free per bank per cycle. When the two lanes'
-next frees name one bank in one cycle, ``free0`` goes first and ``free1`` waits
-one cycle.
+A free is registered at the east edge into its lane's two-entry skid buffer (a
+head entry and a skid entry). ``free*_ready`` is registered and is 0 while the
+skid entry is full. The router takes the bank from ``slot[11:10]`` and the local
+slot from ``slot[9:0]`` and sends at most one free per bank per cycle. When both
+lanes' heads name one bank, lane 0 goes first and lane 1 goes in the next cycle
+with priority in that cycle, so under a run of frees to one bank the lanes
+alternate and neither waits twice.
 
-Each lane has a release FIFO of 8 records. A free leaves the skid buffer only
-while its lane's FIFO has more free places than the lane has frees in flight,
-so a result never finds its FIFO full. With ``rel*_ready`` held at 1 the FIFO
-holds at most one record, and at one free per cycle a loop of L cycles from the
-skid buffer to the FIFO keeps L - 1 frees in flight. The lane keeps its full
-rate only while 8 - 1 > L - 1, so L is at most 7 cycles. The bank latency of
-section 6.6 and the top's stages around it must fit these 7 cycles, which
-leaves the bank 5 cycles if the router register and the capture of the result
-take one cycle each.
+A free accepted at edge a passes the stages given in this table, with L = 5
+the bank's free latency (section 6.6).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 16 84
 
-   * - Figure
-     - Value
-   * - Credit loop L, skid buffer output to release FIFO (cycles)
-     - open
+   * - Edge
+     - Event
+   * - a
+     - free accepted into the skid buffer
+   * - a + 1
+     - free leaves the skid buffer with a lane credit, bank request register
+       loaded
+   * - a + 1 + L
+     - bank result registered
+   * - a + 2 + L
+     - result captured per lane by a 4-way AND-OR. A legal result drives
+       ``release_valid`` and its class to the admission logic. A dropped result
+       is counted and sets its interrupt status bit.
+   * - a + 3 + L
+     - record loaded into the output register if the lane's store is empty
+       and the register free, else into the store. ``rel*_valid`` is 1 after
+       this edge.
+   * - a + 4 + L
+     - earliest transfer to the host (Ceyhan-RBM Interface Specification,
+       section 4.3)
 
-.. TODO: figure from RTL
+Each lane has a release store of 8 records in front of its output register and
+8 credits, one per store place. A credit is taken when a free leaves the skid
+buffer and returned when its record enters the output register, or one edge
+after a dropped result is captured. A result therefore never finds the store
+full. A credit is held for L + 2 edges and can be taken again at the L + 3rd,
+so 8 credits keep one free per cycle while L + 3 <= 8. The full rate needs
+L <= 5, and the bank's latency of 5 cycles leaves no cycle spare. At most one
+result per lane arrives per cycle (asserted).
 
-For a legal free, the top decrements the in-use count of the descriptor's
-class, increments ``pool_free``, formats the release record from the
-descriptor's source and sequence number and the global slot, and pushes it
-into the lane's FIFO. An illegal free returns its credit, increments its
-counter and sets its interrupt status bit. Every bank has the same fixed
-latency and each lane sends its frees in order and at most one per cycle, so
-results reach each lane's FIFO in free order without reordering logic. The
-release output registers drive ``rel*_valid`` and ``rel*_record`` and hold them
-until the host takes the record. The free and release buses of the four banks
-converge on the band east of the keep-out.
+With the host stalled, a lane holds 8 records in its store and one in the
+output register, and it takes two more frees into its skid buffer before
+``free*_ready`` falls. For a legal free, the top decrements the
+in-use count of the descriptor's class, increments ``pool_free``, and forms
+the release record from the descriptor's source and sequence number and the
+global slot. Every bank has the same latency and each lane sends its frees in
+order, so results reach each lane in free order without reordering logic. The
+ECC pulses of the four banks are captured and counted, up to four per cycle.
+After a reset, bank results and ECC pulses are ignored until the banks report
+ready again. The free and release buses of the four banks converge on the band
+east of the keep-out.
 
 8 Register Block, AXI4-Lite and Interrupts
 ==========================================
 
 The register block keeps its configuration and counters in the ``clk`` domain.
-Only the AXI4-Lite handshake and its holding registers (address, write data and
-strobes, read data) run on ``axi_clk``. The slave handles one write and one
-read at a time, and a read and a write that reach the register file in one
-cycle are applied write first. The register map is given in the Ceyhan-RBM
-Interface Specification, section 6.
+Only the AXI4-Lite handshake and its holding registers (address, write data
+bits 15:0 and strobes 1:0, read data) run on ``axi_clk``. No writable field lies
+above bit 15, so the upper data and strobe bits are not held. The two sides
+exchange each access over a four-phase level handshake.
 
-The block computes and registers the values in force (Ceyhan-RBM Interface
-Specification, section 5.1) and drives them to the admission logic and the
-banks. ``axi_bvalid`` of a write to a quota or watermark rises only after the
-new value in force has reached the decide stage and the bank flags, so a
-request accepted after the response is seen is decided with it. The counters
-take their events from registered event outputs of the admission logic (0 to 2
-per cycle and counter), from the bank results and from the banks' ECC pulses.
-``irq`` is the registered OR of the ``IRQ_STATUS`` bits that ``IRQ_ENABLE``
-enables.
+1. The AXI side raises ``bus_req``, with the write flag, the word address, the
+   write data and the strobes held, when ``bus_req`` and ``bus_ack`` are both
+   low.
+2. At the first ``clk`` edge that sees ``bus_req`` high and ``bus_ack`` low,
+   the core side makes the access and raises ``bus_ack`` with ``bus_err``.
+3. At the next ``axi_clk`` edge the AXI side captures ``bus_err`` and the read
+   data, raises ``axi_bvalid`` or ``axi_rvalid`` and drops ``bus_req``.
+4. The core side drops ``bus_ack`` when it sees ``bus_req`` low.
+
+Each side changes its level only after the other has answered, so the
+handshake works for either phase of ``axi_clk``. One write and one read may be
+held, and when both wait the write is made first. While the core domain is in
+reset the core side answers every request at once with ``bus_err`` and no
+effect. The read data is not registered in the core domain. The AXI side
+captures it at the ``axi_clk`` edge that raises ``axi_rvalid``.
+
+Each byte lane of a configuration register has its own clock gate. The values
+in force are computed from the registers in one cycle and registered one cycle
+after the write edge, before ``axi_bvalid`` rises, and the pool value is formed
+together with the bank value so that it never lags it. The bank watermark in
+force is capped at 1,021, so that 4 x 1,021 + 8 = 4,092 still fits the 12-bit
+pool watermark. A bank holds at most 768 slots, so every value from 768 up
+behaves alike. The values in force are driven to the admission logic and the
+banks, and the rules are given in the Ceyhan-RBM Interface Specification,
+section 5.1.
+
+The counters take their events from registered event outputs of the admission
+logic (0 to 2 per cycle and counter), from the legal, double and bad-slot
+results, from the host's takes of release records and from the banks' ECC
+pulses. ``irq`` is the registered OR of the ``IRQ_STATUS`` bits that
+``IRQ_ENABLE`` enables.
 
 9 Memories
 ==========
@@ -658,6 +978,7 @@ enables.
 All 24 memories are ``fakeram_256x64`` (16.72 x 42.0 um, single port, pins on
 the left edge in M4). The Liberty is typical-only, with 218 ps clock to output,
 so sign-off derates it by 10% and every figure that rests on it is an estimate.
+Their use is given in this table.
 
 .. list-table::
    :header-rows: 1
@@ -670,7 +991,7 @@ so sign-off derates it by 10% and every figure that rests on it is an estimate.
    * - ``u_bank*/u_freelist``
      - 4
      - free list words beyond the head
-     - word pointer
+     - word count
    * - ``u_bank*/u_desc0`` to ``u_desc3``
      - 16
      - descriptors, one 64-bit request header per place
@@ -684,7 +1005,7 @@ A read returns data in the cycle after the access. During a write the output
 holds the old word, and the model drives unknown data after a cycle without an
 access, so the logic uses read data only in the cycle right after a read.
 
-A free-list word has this layout.
+A free-list word has the layout in this table. Entry 3 is popped first.
 
 .. list-table::
    :header-rows: 1
@@ -692,26 +1013,102 @@ A free-list word has this layout.
 
    * - Bits
      - Content
-   * - 9:0
-     - entry 0 (local slot index)
-   * - 19:10
-     - entry 1
-   * - 29:20
-     - entry 2
-   * - 39:30
-     - entry 3
+   * - 10j + 9 to 10j
+     - entry j (local slot index), j = 0 to 3
    * - 46:40
-     - check bits of the (47,40) SEC-DED code over bits 39:0
+     - check bits 0 to 6 of the (47,40) code over bits 39:0
    * - 63:47
      - written 0, not checked
 
-A descriptor word is the request header as received, in the layout of the
-Ceyhan-RBM Interface Specification, section 3.1. A retry word holds the oldest
-NACKed sequence number (26 bits), the NACK count (12), the traffic class (3)
-and the next source in NACK order (10), 51 bits in all. The remaining bits are
-written 0. The bit positions of the retry word are set by the RTL.
+The code is a Hsiao (47,40) SEC-DED code. Check bit i is the XOR of the data
+bits whose column has bit i set, and its own column is 1 << i. The data
+columns are given in this table (hexadecimal, 35 columns of weight 3 followed
+by 5 of weight 5, which give every check bit 18 or 19 data bits).
 
-.. TODO: figure from RTL
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 10 10 10 10 14
+
+   * - Data bits
+     - +0
+     - +1
+     - +2
+     - +3
+     - +4
+     - +5
+     - +6
+     - +7
+   * - 0 to 7
+     - 07
+     - 0B
+     - 0D
+     - 0E
+     - 13
+     - 15
+     - 16
+     - 19
+   * - 8 to 15
+     - 1A
+     - 1C
+     - 23
+     - 25
+     - 26
+     - 29
+     - 2A
+     - 2C
+   * - 16 to 23
+     - 31
+     - 32
+     - 34
+     - 38
+     - 43
+     - 45
+     - 46
+     - 49
+   * - 24 to 31
+     - 4A
+     - 4C
+     - 51
+     - 52
+     - 54
+     - 58
+     - 61
+     - 62
+   * - 32 to 39
+     - 64
+     - 68
+     - 70
+     - 7C
+     - 73
+     - 4F
+     - 3E
+     - 79
+
+A zero syndrome means no error. A syndrome equal to a data column or to a single
+check bit is corrected and pulses ``ecc_corrected``. Every other non-zero
+syndrome pulses ``ecc_uncorrectable``.
+
+A descriptor word is the request header as received, in the layout of the
+Ceyhan-RBM Interface Specification, section 3.1, except that a retried
+request's bits 38:36 carry the class of its retry grant entry. A retry word has
+the layout in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - 25:0
+     - oldest NACKed sequence number
+   * - 37:26
+     - NACK count (saturating at 4,095)
+   * - 40:38
+     - traffic class
+   * - 50:41
+     - next source in NACK order
+   * - 63:51
+     - written 0
 
 10 Reset and Initialisation
 ===========================
@@ -720,42 +1117,52 @@ A core reset alone returns every slot to the free lists and clears the
 NACK-pending vector, the NACK-order list, the retry grant table, the
 reservations, the counters and the configuration registers. Grants, release
 records and retry grants in flight are lost. The macros keep their contents,
-which are never read before they are written again. The AXI domain accepts no
-address while the core domain is in reset, and a transaction that it had
-already accepted completes with SLVERR and has no effect.
+which are never read before they are written again. An AXI reset alone returns
+the AXI handshake logic to idle, and the core domain and the register file keep
+their state.
 
-An AXI reset alone returns the AXI handshake logic to idle and drops any pending
-response. The core domain and the register file keep their state, and request,
-free, release and retry traffic continues.
-
-The core reset sequence follows from the registered copies of ``rst_n``. Edge e
-is the first ``clk`` edge that samples ``rst_n`` low, and edge r is the first
-that samples it high again.
+Edge e is the first ``clk`` edge that samples ``rst_n`` low, and edge r is the
+first that samples it high again. The core reset sequence follows from the
+registered copies of ``rst_n``, as given in this table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 20 80
 
    * - Edge
      - Event
    * - e
-     - ``req*_ready`` and ``free*_ready`` cleared, ``rst_q`` low
+     - ``req*_ready``, ``free*_ready`` and the bank-ready flag cleared,
+       ``rst_q`` and ``core_up`` low
    * - e + 1
      - top logic cleared, valid outputs low, ``bank_rst_n`` low
    * - e + 2
      - bank logic cleared, ``init_done`` low
    * - r
-     - ``rst_q`` high, top logic and AXI address acceptance released
+     - ``rst_q`` high, top logic released
    * - r + 1
-     - ``bank_rst_n`` high, each bank starts to rebuild its free list
-   * - after the rebuild
-     - ``init_done`` high in all banks, ``pool_free`` loaded with 3,072,
-       ``STATUS`` bit 0 set, ``req*_ready`` and ``free*_ready`` raised
+     - ``bank_rst_n`` high, ``core_up`` high
+   * - r + 2
+     - each bank samples its reset high for the first time and starts its
+       192 rebuild writes
+   * - r + 198
+     - ``init_done`` high (the 197th edge at which the bank samples its reset
+       high)
+   * - r + 199
+     - bank flags valid, ``init_done`` captured at the top
+   * - r + 200
+     - bank-ready flag high, then ``pool_free`` loaded with 3,072 and the
+       request and free lanes opened together (Ceyhan-RBM Interface
+       Specification, section 8.1)
 
-Each bank rebuilds its free list with slots 0 to 767 in any order, which takes
-at least 189 cycles at one macro word per cycle. The time seen at the ports is
-given in the Ceyhan-RBM Interface Specification, section 8.1. After scan shift
-the block is used only after a reset of both domains.
+The bank-ready flag ignores ``init_done`` until ``rst_q`` has been high for three
+cycles, because ``init_done`` still shows the state before the reset for three
+edges. Each bank writes macro address a (0 to 191) with the word whose entry j
+holds slot 4(191 - a) + 3 - j, and it clears the owned bitmap during the 192
+writes. Its free count resets to 768, and after a reset with no frees its pops
+return slots 0, 1, 2 and so on to 767, in that order. The timing seen at the
+ports is given in the Ceyhan-RBM Interface Specification, section 8. After
+scan shift the block is used only after a reset of both domains.
 
 11 Clocking and Clock Gating
 ============================
@@ -768,8 +1175,10 @@ crossing registers.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` inside the wrapper ``rbm_clock_gate``, and
 the ``test_enable`` of every instance is ``scan_en``, so the gates are open in
-shift. They are used on wide register groups: owned bitmap words, place table
-words, NACK-pending words and configuration registers.
+shift. They are used on wide register groups. A bank has 101 (48 owned-bitmap
+words, 48 place-table words and 5 wide registers) and the top 123 (retry grant
+table entries, NACK-pending words, write queue entries, release stores and
+configuration byte lanes).
 
 Every port is registered at the block edge. Each input goes straight into a
 flip-flop and each output comes straight from one (``clk``, ``axi_clk`` and the
@@ -783,16 +1192,16 @@ their pins.
 ------------
 
 The outline is a 1.6:1 rectangle, wide side horizontal, whose size follows from
-45% partition utilization. Utilization is measured on the routed layout as
-standard cells, taps and macros over the partition's core area. The figures
-here are the first estimate from about 5,400 um2 of cells and macros per bank,
-and the outline fixed at RTL freeze is sized from the routed cell area of the
-first full pass.
+45% partition utilization. Utilization is measured as standard cells, taps and
+macros over the partition's core area, and the outline fixed at RTL freeze is
+sized from the routed layout of the first full pass. The outline below is the
+first estimate, from about 5,400 um2 of cells and macros per bank.
 
-* Bank: 87.6 x 137.2 = 12,018.7 um2, and 0.45 x 12,018.7 = 5,408 um2 of cells,
-  taps and macros. The five macros take 5 x 16.72 x 42.0 = 3,511 um2.
+* Bank: 87.6 x 137.2 um. Its core keeps two rows from every edge and is
+  86.508 x 136.08 = 11,772.0 um2. The five macros take
+  5 x 16.72 x 42.0 = 3,511 um2.
 * Width: four banks and three 6 um channels take 4 x 87.6 + 3 x 6 = 368.4 um,
-  which fits W = 368.64 um with 0.12 um at each end.
+  which fits W = 368.64 um.
 * Height: H = W / 1.6 = 230.4 um.
 * Strip: 0.15H = 34.56 um = 4 x 8.64 um. 8.64 um is the least common multiple of
   the M4 pitch (0.048 um, 180 tracks), the M6 pitch (0.064 um, 135 tracks) and
@@ -800,15 +1209,20 @@ first full pass.
   8.64 / 0.15 = 57.6 um, and 230.4 = 4 x 57.6. The next allowed height is
   288 um.
 
-The floorplan script snaps bank sizes and positions to the row and track grids,
-which moves these figures by less than one row.
+At first placement the base bank holds 16,586 cells and 1,694 taps in
+2,474.7 um2, which with the macros is 5,985.9 um2, or 50.9% of its core against
+the 45% target. At 45% the bank would need about 87.6 x 152 um, which moves the
+die to the next allowed height. The outline is therefore sized again from the
+first routed pass, as the plan requires, and is not changed on the placement
+figure alone.
 
 12.2 Bank Row and Top Band
 --------------------------
 
 The four banks stand in one row along the north edge, ``u_bank0`` at the west,
-with 6 um plain channels between them. Their positions are given in this table
-(chip coordinates from the base outline's south-west corner, in um).
+with 6 um plain channels between them. The row stands on the last full row of
+the top core under the north edge (y = 230.31 um). The positions are given in
+this table (chip coordinates from the base outline's south-west corner, in um).
 
 .. list-table::
    :header-rows: 1
@@ -818,30 +1232,32 @@ with 6 um plain channels between them. Their positions are given in this table
      - x
      - y
    * - ``u_bank0``
-     - 0.12 to 87.72
-     - 93.2 to 230.4
+     - 0.096 to 87.696
+     - 93.11 to 230.31
    * - ``u_bank1``
-     - 93.72 to 181.32
-     - 93.2 to 230.4
+     - 93.696 to 181.296
+     - 93.11 to 230.31
    * - ``u_bank2``
-     - 187.32 to 274.92
-     - 93.2 to 230.4
+     - 187.296 to 274.896
+     - 93.11 to 230.31
    * - ``u_bank3``
-     - 280.92 to 368.52
-     - 93.2 to 230.4
+     - 280.896 to 368.496
+     - 93.11 to 230.31
 
-The top logic fills the band south of the row, 230.4 - 137.2 = 93.2 um high.
-Top logic and the four top macros are kept above the line y = 0.15H = 34.56 um,
-so the revised outline removes no top cell. The usable band is
-368.64 x (93.2 - 34.56) = 21,617 um2, less 576 um2 for the keep-out. The top's
-15,000 cells (about 1,500 um2) and four macros (2,809 um2) fill about 20% of
-it, so the top is not limited by area. A 42.0 um macro fits the 58.64 um band.
+The top logic fills the band south of the row, 93.11 um high. Top logic and the
+four top macros are kept above the line y = 0.15H = 34.56 um, so the revised
+outline removes no top cell. The usable band is 368.64 x (93.11 - 34.56) =
+21,584 um2, less 576 um2 for the keep-out. At first synthesis the top's cells
+take 3,205 um2 and its four macros 2,809 um2, which fill 29% of it. A 42.0 um
+macro fits the 58.55 um band.
 
 The band is ordered by data flow from west to east: request input and admission
-with the NACK-pending vector, then the retry macros and the decide stage beside
+with the NACK-pending vector, then the decide stage and the retry macros beside
 the keep-out, then free routing and release merge, then the release output
-registers at the east edge. The descriptor and release buses cross the band on
-M5 to M7 around the keep-out.
+registers at the east edge. The retry macros stand at y 36.576 um, east of the
+keep-out, at x 144.990 (MY), 173.718 (R0), 196.452 (MY) and 225.180 um (R0),
+in two pairs whose pin edges face a common logic channel. The descriptor and
+release buses cross the band on M5 to M7 around the keep-out.
 
 12.3 Keep-Out
 -------------
@@ -850,35 +1266,39 @@ The chip's thermal and process monitor needs a keep-out of 24 x 24 um, with
 placement and M1 to M4 blocked. Its centre lies 35% of the width from the west
 edge and 30% of the height from the south edge, fixed in chip coordinates.
 
-* Centre: 0.35 x 368.64 = 129.02 um, 0.30 x 230.4 = 69.12 um.
-* Box: x 117.02 to 141.02 um, y 57.12 to 81.12 um, inside the band and below
-  ``u_bank1``.
+* Centre: 0.35 x 368.64 = 129.024 um, 0.30 x 230.4 = 69.12 um.
+* Box: x 117.024 to 141.024 um, y 57.12 to 81.12 um, inside the band and below
+  ``u_bank1``. It carries a placement blockage, routing blockages on M1 to M4
+  and no rows.
 * Margin: the band's top edge must lie at least 12 um above the keep-out's top
-  edge. It lies 93.2 - 81.12 = 12.08 um above it.
+  edge. As placed it lies 93.11 - 81.12 = 11.99 um above it, 0.01 um short,
+  because the bank row stands on the last full row (230.31 um) rather than on
+  the die edge.
 
 12.4 Inside a Bank
 ------------------
 
-The four descriptor macros stand in two columns of two along the bank's west
-and east edges, with their pin edges facing the bank's centre (the west column
-mirrored). Each column is 2 x 42.0 = 84.0 um tall, and the centre gap is
-87.6 - 2 x 16.72 = 54.16 um wide. The free-list macro stands at the north end
-of the gap. The pop, push, owned bitmap and place table logic fills the gap
-from the south pin edge upward. Macros are placed in R0 or MY only, because a
-turn would leave their M4 pins on a horizontal edge. The same macro script
-serves both outlines, and the column of 84.0 um also fits the revised bank's
-125 um.
+The four descriptor macros stand in two columns of two against the bank's
+west and east core edges and its north edge, with their pin edges facing the
+bank's centre. ``u_desc0`` and ``u_desc1`` are mirrored (MY) at bank
+x 0.540 um, and ``u_desc2`` and ``u_desc3`` stand in R0 at x 70.308 um. Each
+column is 2 x 42.0 = 84.0 um tall, and the centre gap is
+87.6 - 2 x 16.72 = 54.16 um wide. The free-list macro stands in R0 at
+x 35.424 um at the north end of the gap. The pop, push, owned bitmap and place
+table logic fills the gap from the south pin edge upward. Macros are placed in
+R0 or MY only, because a turn would leave their M4 pins on a horizontal edge.
+The same macro script serves both outlines, and the column of 84.0 um also fits
+the revised bank's 125 um.
 
 12.5 Pins
 ---------
 
 The pin windows are given in this table (chip coordinates of the base outline,
-in um). West and east pins use the horizontal layers M4 and M6, and north and
-south pins the vertical layers M3, M5 and M7.
+in um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 10 22 26
+   :widths: 12 30 10 26 22
 
    * - Edge
      - Interfaces
@@ -888,46 +1308,42 @@ south pins the vertical layers M3, M5 and M7.
    * - West
      - ``req0_``, ``req1_``, ``gnt0_``, ``gnt1_``
      - 214
-     - y 38.56 to 93.2
+     - y 38.604 to 92.076
      - M4, M6
    * - East
      - ``free0_``, ``free1_``, ``rel0_``, ``rel1_``
      - 128
-     - y 38.56 to 93.2
+     - y 38.604 to 92.076
      - M4, M6
    * - North
      - ``retry_``
      - 50
-     - x 87.72 to 93.72
-     - M3, M5, M7
+     - x 181.836 to 186.780
+     - M5, M7
    * - North
      - ``axi_``
      - 108
-     - x 181.32 to 187.32
-     - M3, M5, M7
+     - x 197.328 to 264.848
+     - M7
    * - South
      - ``clk``, ``rst_n``, ``scan_``, ``irq``
      - 36
-     - x 147.46 to 221.18
-     - M3, M5
+     - x 18.444 to 110.556
+     - M5
 
-West and east pins lie between 0.15H + 4 = 38.56 um and the band's top edge,
-because they keep their coordinates in the revised outline. The west window of
-54.64 um holds 1,138 M4 and 853 M6 tracks, and a pin on every eighth track of
-each gives 142 + 106 = 248 places for 214 pins. North pins reach the band only
-by running straight south, in the channels between ``u_bank0`` and ``u_bank1``
-(retry lane, beside the retry macros) and between ``u_bank1`` and ``u_bank2``
-(AXI4-Lite, beside the register block), or over a bank on M7. A 6 um channel
-holds 166 M3, 125 M5 and 93 M7 tracks, and a pin on every third track gives
-55 + 41 + 31 = 127 places. South pins lie in the middle fifth of the edge
-(0.4W to 0.6W), and they may move with the south edge.
+West and east pins lie between 0.15H + 4 = 38.56 um and 1 um below the band's
+top edge, because they keep their coordinates in the revised outline. The west
+window of 53.5 um holds 1,114 M4 and 835 M6 tracks, and 107 pins on each layer
+fit it. North pins reach the band only by running straight south or over a
+bank. The retry pins stand in the channel between ``u_bank1`` and ``u_bank2``
+(25 on M5 and 25 on M7), and the AXI4-Lite pins on M7 over ``u_bank2``. South
+pins may move with the south edge.
 
-The bank's 188 pins lie on its south edge, on M3 and M5, from bank x 51.84 to
-86.4 um. The east half of the edge starts at bank x 43.8 um, which in
-``u_bank1`` is chip x 137.52 um, 3.5 um west of the keep-out's east edge. The
-window therefore starts further east, at chip x 93.72 + 51.84 = 145.56 um in
-``u_bank1``, which clears the keep-out by 4.54 um. Its 34.56 um hold 960 M3 and
-720 M5 tracks, and every sixth track gives 160 + 120 = 280 places.
+The bank's 188 pins lie on its south edge, on M5, from bank x 44.844 to
+86.556 um, in the order pop result, pop, flags, clock and control, scan, free
+and result from west to east. In ``u_bank1`` the window starts at chip
+x 138.540 um, 2.484 um west of the keep-out's east edge, so its first pins lie
+north of the keep-out. They are on M5, which the keep-out does not block.
 
 12.6 Revised Outline
 --------------------
@@ -938,22 +1354,25 @@ from its own origin, and the chip places it 34.56 um north of the base origin.
 The netlists change only by placement repair.
 
 * Banks: sized for 53% from the base bank's routed cell and tap area. The
-  first estimate is 87.6 x 125 = 10,950 um2, which holds
-  0.53 x 10,950 = 5,804 um2, 7% above the base estimate of 5,408 um2. The banks
-  move north against the north edge, at revised y 70.84 to 195.84 um, and the
-  channels stay 6 um wide.
-* Band: revised y 0 to 70.84 um, which is wider than the base band's usable
-  58.64 um.
+  first estimate is 87.6 x 125 um. At first placement it holds its five
+  macros in the same arrangement at 55.9% against 53%, from the same
+  first-estimate area as the base bank. The banks stand on the last full row
+  under the north edge, at revised y 70.75 to 195.75 um, and the channels stay
+  6 um wide.
+* Band: revised y 0 to 70.75 um, which is wider than the base band's usable
+  58.55 um.
 * Keep-out: revised y 22.56 to 46.56 um, so it lies 22.56 um from the new south
-  edge. The band's top edge clears it by 70.84 - 46.56 = 24.28 um.
-* Pins: the west and east windows lie at revised y 4.0 to 58.64 um. The shift of
-  34.56 um is 720 M4 pitches, 540 M6 pitches and 128 rows, so the pins stay on
-  the revised die's tracks. North pins keep their coordinates, and south and
-  bank pins may move.
+  edge. The band's top edge clears it by 70.75 - 46.56 = 24.19 um.
+* Pins: the west and east windows lie at revised y 4.044 to 57.516 um. The
+  shift of 34.56 um is 720 M4 pitches, 540 M6 pitches and 128 rows, so the pins
+  stay on the revised die's tracks. North pins keep their coordinates, and south
+  and bank pins may move.
 
 A project script compares the north, east and west pin coordinates in chip
 coordinates with the base and checks that the keep-out is clear of cells and
-of M1 to M4 shapes.
+of M1 to M4 shapes. On the trial floorplan of the revised outline all 500
+west, east and north pins keep their chip coordinates, edge and layer, and the
+keep-out box is unchanged in chip coordinates.
 
 13 Power Grid and IR Drop
 =========================
@@ -978,91 +1397,300 @@ pass.
 
 Scan flip-flops are swapped in (``SDFHx*``) by the project's scripts after the
 floorplan and stitched by location after global placement. Chains do not mix
-clock domains. The chains and their ports are given in this table.
+clock domains. In the RTL the top's ``scan_out[15:8]`` are tied to 0 and
+``scan_in[15:8]`` are unread, and the bank's two chains likewise. Shift runs at
+100 MHz on both clocks with ``scan_en`` at 1, and the clock gates are held open
+by their test enable. The chains, their ports and their lengths at first
+placement are given in this table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 48
+   :widths: 30 16 36 18
 
    * - Chain
      - Port bits
      - Contents
+     - Flip-flops
    * - bank i, two chains (i = 0 to 3)
      - ``[2i+1:2i]``
      - bank flip-flops, wired straight to the bank's ``scan_in[1:0]`` and
        ``scan_out[1:0]``
+     - 1,518 each
    * - top ``axi_clk``
      - ``[8]``
      - every ``axi_clk`` flip-flop
+     - 85
    * - top ``clk``, seven chains
      - ``[15:9]``
      - top ``clk`` flip-flops, at most 1,000 per chain
-
-The seven top ``clk`` chains hold up to 7,000 flip-flops. In the RTL the top's
-``scan_out[15:8]`` are tied to 0 and ``scan_in[15:8]`` are unread, and the
-bank's two chains likewise. Shift runs at 100 MHz on both clocks with
-``scan_en`` at 1, and the clock gates are held open by their test enable. The
-chain lengths are given in this table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Chain
-     - Flip-flops
-   * - each bank chain
-     - open
-   * - top ``axi_clk`` chain
-     - open
-   * - longest top ``clk`` chain
-     - open
-
-.. TODO: figure from RTL
+     - 921 or 922 each
 
 15 Model Checking
 =================
 
+15.1 Models and Results
+-----------------------
+
 The NACK, retry grant and retried request protocol is the block's ordering and
-replay rule, so it is model-checked in Murphi before the retry engine RTL is
-written. ``make model`` runs both models outside CI with Rumur (C compiled with
-``-O2 -mcx16``), and idle fields are undefined to keep the state count down.
-
-* The message model has the sources, the block and the host exchanging
-  requests, grants, NACKs, retry grants, frees and release records. A message
-  that a state does not expect is an error.
-* The pipeline model steps lookup, decide, the retry grant table and the list
-  update pipeline cycle by cycle, with all their tables and only the stalls and
-  bypasses of sections 4 and 5.
-
-Both are built at the smallest size at which requests collide: two sources,
-both lanes, one class at its quota and a retry grant table short enough to
-fill. A model that runs past five minutes is cut down, and this section then
-says what it leaves out.
-They check ownership (no slot held twice), data (a grant carries its request's
-sequence number and a retry grant the oldest NACKed one), order (retry grants
-in NACK order, grants in request order per lane) and deadlock (every listed
-source is admitted once slots return). Every counterexample becomes a directed
-test. The models have not been run yet, and their state counts, run times and
-findings are added with their results.
+replay rule, so it is model-checked in Murphi. ``make model`` runs both models
+outside CI with Rumur (4 threads, C compiled with ``-O2 -mcx16``, a limit of
+300 s per run), and idle fields are undefined to keep the state count down.
+A run passes when the checker reports no error. The sizes and results of the
+two models are given in this table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 13 43 14 16 14
 
    * - Model
+     - Size
      - States
+     - Rules fired
      - Run time
-     - Result
-   * - message
-     - open
-     - open
-     - open
+   * - messages
+     - 2 sources, 2 slots, 2 retry grant entries, 2 requests in flight per
+       source, 2 sequence values, count up to 2, quotas 1 and 2, pool
+       watermark 0
+     - 1,294,427
+     - 13,132,151
+     - 92 s
    * - pipeline
-     - open
-     - open
-     - open
+     - 2 sources (one in class 0, one in class 1), 2 lanes, pool of 2, 1 retry
+       grant entry, quotas 1 and 2, count up to 2, watermark 0
+     - 384,770
+     - 6,294,900
+     - 121 s
 
-.. TODO: figure from RTL
+Both models end with no error. About 30 s of each run is the state search and
+the rest is the liveness check. The message model at 2 entries is larger than
+at 1 entry and still finishes. The pipeline model did not finish within five
+minutes at 2 entries, so it stays at 1.
+
+15.2 What Each Model Checks and Leaves Out
+------------------------------------------
+
+The message model has the sources, the block and the host exchanging
+requests, grants, NACKs, retry grants and frees, and each request is decided in
+one atomic step. A message that a state does not expect is an error. The
+pipeline model steps lookup, decide, the retry grant table and the list cycle
+by cycle, with the corrections of section 4.4. Both check the properties in
+this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Kind
+     - Properties
+   * - ownership
+     - No slot is granted while held. The pool, class, reservation and class
+       reservation counts match the slots held and the table. Class quotas
+       are respected, and the reservations are backed by free slots.
+   * - data
+     - A grant names a held slot. A retry grant carries the oldest NACKed
+       sequence number and the count of NACKs sent, and it names only a
+       NACKed sequence number. In the pipeline model the count follows the
+       source's record.
+   * - order
+     - Retry grants leave in NACK order. A source is listed at most once, and
+       a flagged source is either listed or in the table. No flagged source
+       is admitted ahead of its retried request. A NACK with reason 1 is never
+       the first NACK of a source (messages) and never goes to an unflagged
+       source (pipeline). No retried request is admitted on a freed entry
+       (pipeline).
+   * - deadlock
+     - Every flagged source can get back to unflagged with its NACKed request
+       recovered.
+
+The message model leaves out the lanes, the cycles and the forwarding (the
+pipeline model covers them), bank identities (a missing bank is a free choice
+of the checker), release records, timer values (a taken entry may expire at any
+point), register writes (one watermark and one quota per class for the whole
+run) and the field widths (two sequence values and a count that saturates at
+2). Its sources are assumed to keep these rules, and the testbench must keep
+them as a sender:
+
+* a source keeps at most one retried request per sequence number outstanding,
+* a retry grant that arrives while the retried request for its sequence
+  number is outstanding is kept, used if that request is NACKed (reason 1
+  after an expiry, or reason 4) and dropped if it is granted,
+* a new request never reuses a sequence number that is still NACKed,
+  outstanding or named by a retry grant in flight,
+* requests of a flagged source other than the retried one are legal, and
+* every response word is matched to the oldest outstanding request of its
+  lane.
+
+The pipeline model leaves out the pop, return and grant stages, the bank free
+lists (four bank cases stand for the ``avail`` and ``above_wm`` flags), the
+back-pressure of the write queue, timer values, a second table entry, a second
+release in one cycle, sources that send in two classes and register writes. It
+keeps the NACK-order list and the per-source records as if every update were
+written at the end of its cycle. The RTL keeps them in the retry macros behind
+the write queue, and the model rests on this rule, which it does not check: a
+record or link written in cycle t is seen by an issue or decide in cycle t + 1
+(write queue forwarding), a pop leaves the head not ready for at most one
+cycle, and the tail record stays in flip-flops until its link is known.
+
+Both models check liveness as reachability, so starvation under a schedule
+that never pauses is not excluded. The case of an issue that yields to the
+lanes (section 15.4, P1) is therefore argued, not checked.
+
+15.3 Planted Faults
+-------------------
+
+``make model`` also runs nine copies of the models, each with one rule fault
+planted by a switch, and each must stop on the property that the fault breaks.
+All nine stop as expected. They are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 36 32
+
+   * - Switch
+     - Model
+     - Fault
+     - Stops on
+   * - ``EVENT_ISSUE``
+     - messages
+     - retry issue waits for a returning slot
+     - every flagged source recovers (liveness)
+   * - ``HEAD_BYPASS``
+     - messages
+     - issue passes a head blocked by its quota
+     - retry grant out of NACK order
+   * - ``HEADER_CLASS``
+     - messages
+     - retried request charged to its header class
+     - class quota respected
+   * - ``DROP_ENTRY``
+     - messages
+     - expired entry not returned to the list
+     - flagged source listed or in the table, never both
+   * - ``FORWARD_ISSUE``
+     - pipeline
+     - decide does not count the retry issue
+     - reservations backed by free slots, or class quota respected
+   * - ``FORWARD_UNFLAG``
+     - pipeline
+     - retried admission does not clear the pending bit seen later
+     - NACK reason 1 for a source that is not flagged
+   * - ``REVALIDATE``
+     - pipeline
+     - decide uses a lookup match whose entry was freed
+     - retried request on a freed entry
+   * - ``COUNT_FOLLOWS``
+     - pipeline
+     - count update written where the record was at lookup
+     - count follows the source
+   * - ``EVENT_ISSUE``
+     - pipeline
+     - retry issue waits for a returning slot
+     - every flagged source recovers (liveness)
+
+15.4 Findings and Rules
+-----------------------
+
+The model runs showed these cases, and each rule below is part of the design
+(sections 4 and 5) and of the Ceyhan-RBM Interface Specification. Every
+counterexample becomes a testbench case, and the last column names the
+testbench run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 38 28
+
+   * - Case
+     - Finding
+     - Rule
+     - Testbench run
+   * - M1
+     - A retry grant reaches a source that has already recovered its sequence
+       number (its entry was used by a resend, or expired and was issued
+       again).
+     - Such a grant is stale, because its source has that sequence number
+       neither outstanding nor NACKed, and the source drops it. The block has
+       already freed the entry and returned its reservation.
+     - not yet covered
+   * - M2
+     - A strict sender sees a retry grant before the NACK that it answers.
+     - The order of a NACK and its retry grant is free. A grant may be taken
+       up to two cycles before the NACK word is sampled, and the source may
+       resend at once.
+     - not yet covered
+   * - M3
+     - Charging a retried request to its header class lets ``in_use``
+       exceed the quota.
+     - A retried request is charged to the class stored in its entry, and its
+       descriptor carries that class in bits 38:36.
+     - not yet covered
+   * - M4
+     - Count of a retried request NACKed for want of a bank.
+     - A reason 4 NACK of a retried request does not increment the count. The
+       source returns to the tail with its sequence number and count.
+     - not yet covered (``review`` reaches the case but does not check the
+       count)
+   * - M5
+     - Match of an entry whose grant has not been taken.
+     - A request matches an entry from the cycle after its fill, taken or
+       not. The grant still in the output register leaves later and is stale.
+       Only taken entries run their timer.
+     - not yet covered
+   * - M6
+     - With the pool watermark in force at or above the pool, no retry grant
+       is ever issued.
+     - Retry liveness holds only while the pool watermark in force is below
+       the pool size. Larger values are legal, and lowering them releases the
+       list in NACK order.
+     - ``registers`` (reason 3 with ``BANK_WM`` at 1,000). The silent list and
+       its release are not yet covered.
+   * - M7
+     - A head whose class is at quota blocks a later source whose class has
+       room.
+     - Only the head is issued, to keep strict NACK order.
+     - not yet covered
+   * - M8
+     - Source behaviour that the message model assumes.
+     - The sender rules of section 15.2.
+     - assumption, not a case
+   * - P1
+     - A retry issue and an ordinary admission take the same slot, or
+       together exceed a quota. If the issue instead yields to the lanes,
+       steady traffic starves it.
+     - The issue is tested on the registered counts, and decide counts every
+       issue of its own and the previous cycle against the pool and the
+       head's class. The issue wins the last slot.
+     - not yet covered
+   * - P2
+     - After a retried admission a later request of that source still sees the
+       pending bit and waits for ever.
+     - A retried admission in the previous decide cycle, or on lane 0 of the
+       same cycle, clears the pending bit seen by a later request.
+     - not yet covered
+   * - P3
+     - Decide uses a lookup match whose entry was freed in between, and the
+       reservation count goes below zero.
+     - A lookup match is used only if its entry has not been freed since and
+       lane 0 has not used it. Otherwise the request is decided as one of a
+       flagged source.
+     - ``nack`` (retried request swept across its expiry cycle). Duplicate
+       retried requests are not yet covered.
+   * - P4
+     - A reason 1 count update is lost when the source's record moves or is
+       created in the same cycle.
+     - Every count update goes where the record is at the end of its cycle.
+       A grant carries the count at the start of its issue cycle.
+     - ``review`` (one source back to back and on both lanes at its quota,
+       grant count 2). Updates in the issue or expiry cycle are not yet
+       covered.
+   * - P5
+     - Order of the list appends made in one cycle.
+     - Expiry re-list first, then lane 0, then lane 1.
+     - ``nack`` (two sources NACKed in one cycle). The expiry re-list is not
+       yet covered.
+   * - P6
+     - Timing of list and record updates that the pipeline model assumes.
+     - The forwarding rule of section 15.2.
+     - ``storm`` exercises the write queue and does not yet pass
 
 16 Known Risks
 ==============
@@ -1077,20 +1705,32 @@ These risks remain in the design as specified.
      - Treatment
    * - Flag to steer and steer to pop are single-cycle crossings between the
        levels
-     - decide at the band's centre, both ends in flip-flops, flat timing across
-       the hierarchy
+     - both ends in flip-flops, flags registered on arrival in the decide
+       stage, budgets of section 6.8, flat timing across the hierarchy
+   * - The decide cycle resolves the retry issue, both lanes and the count
+       forwarding of the list in one clock
+     - the top misses the period by 545 ps at first placement, and a pipeline
+       cut in decide is the next change
    * - Lookup reads state that decide writes a cycle later
-     - forwarding from the previous decide cycle and from lane 0 to lane 1,
-       covered by the pipeline model and directed tests
+     - forwarding of section 4.4, covered by the pipeline model and testbench
+       cases (section 15.4)
    * - Pop and push on one head in one cycle
-     - bypass through the head registers, a directed test
+     - bypass through the head registers
    * - Descriptor and release buses converge beside the keep-out
      - buses on M5 to M7 around the keep-out, release merge east of it
-   * - NACK storms load the retry macro ports
-     - write queue with forwarding and early ``req*_ready`` back-pressure
-   * - The release credit loop must stay within 7 cycles
-     - bank free latency and top stages sized together (section 7)
-   * - Routed area above the 5,408 um2 per bank of the first estimate
+   * - NACK storms load the single retry macro port
+     - write queue with forwarding and early ``req*_ready`` back-pressure. In
+       the ``storm`` run the request lanes are not ready in 2,435 of 3,000
+       cycles.
+   * - The release credit loop has no spare cycle
+     - bank free latency of 5 against a limit of 5 (section 7). A longer bank
+       latency needs more credits and store places.
+   * - Retry grants stop while the pool watermark in force is at or above the
+       pool
+     - stated limit of section 5.3
+   * - Band margin above the keep-out is 11.99 um against 12 um
+     - re-derived with the outline from the first routed pass (section 12.3)
+   * - Routed area above the first estimate (50.9% at first placement)
      - the next allowed height is 288 um (section 12.1), so the outline is
        re-derived from the first full pass
    * - Typical-only SRAM timing
