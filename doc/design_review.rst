@@ -173,8 +173,7 @@ latency bound.
      - ``req*_ready`` falls while the queue lacks room for the updates of
        every request already accepted. An accepted request never stalls, the
        latency stays at 6 cycles, and the request lanes need no skid buffer.
-     - ``storm`` with the latency bound asserted, which does not yet pass
-       (its end state differs from the reference model)
+     - ``storm`` with the latency bound asserted (passes, latency 6 cycles)
    * - C5
      - The top's IR analysis took the banks as abstracts with no current, so
        the drop on the top straps that feed them was under-counted.

@@ -1690,7 +1690,7 @@ testbench run that covers it.
    * - P6
      - Timing of list and record updates that the pipeline model assumes.
      - The forwarding rule of section 15.2.
-     - ``storm`` exercises the write queue and does not yet pass
+     - ``storm`` exercises the write queue and passes
 
 16 Known Risks
 ==============

@@ -60,7 +60,7 @@ package rbm_ref_pkg;
   localparam int SRC_ISSUED     = 2;
 
   // --------------------------------------------------------------------------
-  // Field helpers
+  // Field accessors
   // --------------------------------------------------------------------------
   function automatic logic [63:0] make_header(int source, int seq, int cls, int length, int queue);
     logic [63:0] header;

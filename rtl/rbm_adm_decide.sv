@@ -77,7 +77,7 @@ module rbm_adm_decide
 );
 
   // --------------------------------------------------------------------------
-  // Helpers
+  // Local functions
   // --------------------------------------------------------------------------
   // First bank of the mask in rotating order from the pointer, one-hot.
   function automatic logic [BANKS-1:0] first_bank(input logic [BANKS-1:0] mask,

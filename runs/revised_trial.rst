@@ -16,7 +16,7 @@ four times 8.64 um).
 ========
 
 The revised bank holds its five macros in the same arrangement and places
-with 195.8 ps to spare at the slow corner, at 55.89% utilization against the
+with 197.5 ps to spare at the slow corner, at 55.86% utilization against the
 53% target (the same first-estimate area as the base bank).
 
 The pin comparison (``flow/scripts/pin_compare.py``) read every west, east and

@@ -10,7 +10,7 @@ at the slow corner (SS, 0.63 V, 100 C) with ideal clocks before the clock
 tree, 35 ps setup uncertainty and 5% derates, against the 1,176 ps period.
 Hold, overflow after global routing and DRC are not measured before routing,
 so they are shown as a dash. Overflow here is the placer's own congestion
-estimate, not a global-route figure. Area is standard-cell area without taps.
+estimate, not a global-route figure. Cells and cell area count standard cells and taps, without fill.
 
 .. list-table::
    :header-rows: 1
@@ -31,37 +31,37 @@ estimate, not a global-route figure. Area is standard-cell area without taps.
      - ``rbm_bank``
      - base, 87.6 x 137.2 um
      - detailed placement
-     - +197.4
+     - +190.6
      - 0
      - \-
-     - 3.55
+     - 0.09
      - \-
-     - 16,586
-     - 2,474.7
-     - 50.85%
+     - 16,572
+     - 2,468.8
+     - 50.80%
    * - `first_placement`_
      - ``rbm_bank``
      - revised, 87.6 x 125.0 um
      - detailed placement
-     - +195.8
+     - +197.5
      - 0
      - \-
-     - 0.00
+     - 0.12
      - \-
-     - 16,547
-     - 2,467.7
-     - 55.89%
+     - 16,529
+     - 2,464.5
+     - 55.86%
    * - `first_placement`_
      - ``rbm_top``
      - base, 368.64 x 230.4 um
      - detailed placement
-     - -545.4
-     - -551,897
+     - -505.3
+     - -539,815
      - \-
-     - 11.6
+     - 2.59
      - \-
-     - 39,743
-     - 5,861.4
+     - 39,710
+     - 5,862.6
      - 66.94% (banks as macros)
    * - `revised_trial`_
      - ``rbm_top``

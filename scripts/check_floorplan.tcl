@@ -391,7 +391,7 @@ proc chain_hops {net depth} {
 }
 
 proc next_flop {net visited} {
-  set hops [chain_hops $net 4]
+  set hops [chain_hops $net 16]
   return [lmap hop $hops {expr {[lindex $hop 0] eq "net" && [[lindex $hop 1] getName] in $visited ? [continue] : $hop}}]
 }
 
@@ -474,7 +474,7 @@ if {$own != $expected_chains} {
   lappend bad "$own own chains, specified $expected_chains"
 }
 set lengths [lmap chain $chains {format "%d:%d" [lindex $chain 0] [lindex $chain 1]}]
-report_item scan_chains [expr {[llength $bad] == 0}] [expr {[llength $bad] ? "[llength $bad] faults: [join [lrange $bad 0 5] {; }]" : "$scan_flops flops on chains $lengths"}]
+report_item scan_chains [expr {[llength $bad] == 0}] [expr {[llength $bad] ? "[llength $bad] faults ([join $lengths { }]): [join [lrange $bad 0 5] {; }]" : "$scan_flops flops on chains $lengths"}]
 
 # ----------------------------------------------------------------------------
 # Verdict

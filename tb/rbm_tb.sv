@@ -273,7 +273,7 @@ module rbm_tb;
   int          accept_edges[2][$];
   int          bank_grants[4];
 
-  // Handshake helpers for the drivers
+  // Handshake tasks for the drivers
   bit          req_pair_go;
   bit          free_pair_go;
   logic        rel_ready_mode [2];
@@ -345,7 +345,7 @@ module rbm_tb;
   end
 
   // ==========================================================================
-  // Scoreboard helpers
+  // Scoreboard tasks
   // ==========================================================================
   function automatic int local_index(int slot);
     return slot & 12'h3ff;
@@ -777,7 +777,7 @@ module rbm_tb;
   endfunction
 
   // ==========================================================================
-  // Stimulus helpers
+  // Stimulus tasks
   // ==========================================================================
   int pair_counter = 1;
 
@@ -1223,7 +1223,7 @@ module rbm_tb;
   endtask
 
   // ==========================================================================
-  // Sequencing helpers
+  // Sequencing tasks
   // ==========================================================================
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
@@ -1454,7 +1454,7 @@ module rbm_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Directed helpers
+  // Directed-case tasks
   // --------------------------------------------------------------------------
 
   // Send one request and wait for its outcome

@@ -218,7 +218,9 @@ if {$level eq "rbm_bank"} {
                        clk rst_n bank_wm init_done scan_en scan_in scan_out
                        free_valid free_lane free_slot result_valid result_ok result_bad
                        result_lane result_slot result_desc ecc_corrected ecc_uncorrectable}]
-  place_edge_pins $order south {M5} [list [expr {$die_width / 2 + 1.0}] [expr {$die_width - 1.0}]] \
+  # The window starts 4.7 um east of the middle so that u_bank1's pins clear
+  # the keep-out below it (bank x 47.33 um is the keep-out's east edge)
+  place_edge_pins $order south {M5} [list [expr {$die_width / 2 + 4.7}] [expr {$die_width - 1.0}]] \
     [dict create M5 [strap_intervals M5 x]]
 } else {
   # West and east pins keep their chip coordinates in both outlines
