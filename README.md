@@ -19,7 +19,7 @@ keep-out (green) and the four retry-table SRAMs east of it.
 ## Status
 
 The design is **not signed off**. The figures below come from commit
-`FIGURE_COMMIT` and the runs named in `runs/`. The RTL, its bench, the
+commit `0ccc53d` and the runs named in `runs/`. The RTL, its bench, the
 protocol models and both levels through detailed placement are in place. The
 first full pass (clock tree, routing, GDS and `signoff` in every mode) has not
 been run, so most targets are not measured yet.
@@ -29,18 +29,21 @@ measured so far.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +197 ps at placement, ideal clock | `runs/first_placement.rst` |
-| Core period, slow corner, top | 1,176 ps, WNS >= 0 | **-545 ps** at placement, ideal clock | `runs/first_placement.rst` |
+| Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +191 ps at placement, ideal clock | `runs/first_placement.rst` |
+| Core period, slow corner, top | 1,176 ps, WNS >= 0 | **-505 ps** at placement, ideal clock | `runs/first_placement.rst` |
 | Hold, fast corner | >= 0 | not measured | |
 | Admissions per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Frees per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Request to grant or NACK | <= 8 cycles | 6 cycles | bench `+test=workload` |
-| Partition utilization, base | 45% | **50.9%** at placement | `runs/first_placement.rst` |
+| Partition utilization, base | 45% | **50.8%** at placement | `runs/first_placement.rst` |
 | Partition utilization, revised | 53% | **55.9%** at placement | `runs/revised_trial.rst` |
 | Channels between partitions | <= 10 um | 6 um (floorplan) | `runs/first_placement.rst` |
-| SLVT share, bank / top | <= 32% | 15.4% / 21.8% at placement | `runs/first_placement.rst` |
+| SLVT share, bank / top | <= 32% | 15.5% / 21.8% at placement | `runs/first_placement.rst` |
 | Static IR drop | 1.0% bank, 1.5% top | not measured | |
-| Layers | M1-M6 bank, M1-M7 top | held by the floorplan check | `make ci-floorplan` |
+| Layers | M1-M6 bank, M1-M7 top | nothing above them at placement | floorplan check |
+| Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear at placement | floorplan check |
+| Scan chains | <= 1,000 flops (top), axi_clk alone | 921-922, 85 on chain 8 | floorplan check |
+| Mutants caught, bank / top | 85% of 30, 70% of 20 | pass / **76.7%** of 30 | `signoff --only mutants` |
 | Revised pins and keep-out | N, E, W pins unchanged | 500 pins unchanged | `runs/revised_trial.rst` |
 
 ## Closed and open
@@ -52,13 +55,15 @@ checks.
 
 Open, each listed in `signoff/pending` where a check reports it:
 
-- The top misses the period by 545 ps at placement. The decide stage resolves
-  the retry issue, both lanes and the list-count forwarding in one cycle; it
+- The top misses the period by 505 ps at placement. The decide stage resolves
+  the retry issue, both lanes and the list-count update in one cycle, and it
   needs a pipeline cut (`runs/first_placement.rst`).
-- The bench's `storm` run fails (`signoff/pending`).
-- Mutants and coverage have not been run, because the bench does not yet pass
-  in full.
-- Bank utilization is above target in both outlines; the outline is sized
+- The bench catches 23 of 30 mutants drawn at the top, against 25 needed.
+  The survivors are listed in `signoff/pending`. The bank's mutants pass.
+- Coverage has not been run. It joins CI at RTL freeze.
+- The descriptor-conflict case of the review table (pops and frees on one
+  descriptor macro in one bank) has no directed bench case yet.
+- Bank utilization is above target in both outlines. The outline is sized
   again from the first routed pass.
 - Clock trees, routing, GDS, hand-off views and the whole `signoff` run are
   not done yet.
@@ -74,7 +79,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the lock check, the bench at both levels, the bank flow through global
+It runs the lock check, the bench and mutants at both levels, the bank flow through global
 placement with its failure checks, top synthesis, `signoff run --early` at
 both levels, and the floorplan and scan check with its bad inputs.
 
