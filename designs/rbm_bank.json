@@ -56,6 +56,7 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
+      "+test=conflict",
       "+test=nack",
       "+test=review",
       "+test=storm",

@@ -66,6 +66,7 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
+      "+test=conflict",
       "+test=nack",
       "+test=review",
       "+test=storm",

@@ -14,7 +14,7 @@ and rows C1 to C6 from the same review of the revised plan. Rows P1 to P4, M1,
 M2 and M6 come from the model checking of the retry protocol (Ceyhan-RBM
 Specification, section 15), which gives the other model cases. The last column
 names the testbench run (``+test=NAME``) or the check that covers the row. The
-runs are ``workload``, ``nack``, ``review``, ``storm``, ``errors``, ``resets``,
+runs are ``workload``, ``conflict``, ``nack``, ``review``, ``storm``, ``errors``, ``resets``,
 ``registers`` and ``random`` with seeds 1 and 2, and every run asserts the
 latency bound.
 
@@ -150,8 +150,10 @@ latency bound.
      - 768 slots per bank, three per row over four places, with a 2-bit place
        per slot. A write always finds a place outside the macro being read,
        and there is no write buffer.
-     - ``workload`` (2.000 admissions and 2.000 frees per cycle measured).
-       Frees and pops on one row are not yet run.
+     - ``workload`` (2.000 admissions and 2.000 frees per cycle), and
+       ``conflict``, in which banks 2 and 3 stand at their watermark and banks
+       0 and 1 each take one pop and one free in every cycle (4,000
+       admissions and 4,000 frees in 2,000 cycles, no NACK)
    * - C3
      - Lane 0's ordinary request took the only bank with room, and the retried
        request on lane 1 was NACKed with its grant used. Its source stayed

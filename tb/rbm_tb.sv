@@ -858,11 +858,12 @@ module rbm_tb;
     int first;
     int second;
     int count[4];
-    for (int b = 0; b < 4; b++) count[b] = held_in_bank(b);
+    for (int b = 0; b < 4; b++) count[b] = gen_free_banks[b] ? held_in_bank(b) : -1;
     first = 0;
     for (int b = 1; b < 4; b++) if (count[b] > count[first]) first = b;
     second = (first == 0) ? 1 : 0;
     for (int b = 0; b < 4; b++) if (b != first && count[b] > count[second]) second = b;
+    if (count[first] < 0 || count[second] < 0) return 0;
     slot0 = pick_held(first);
     slot1 = pick_held(second);
     return slot0 >= 0 && slot1 >= 0;
@@ -912,6 +913,7 @@ module rbm_tb;
   int gen_hold_target;
   int gen_source_next;
   int gen_bad_rate;
+  bit [3:0] gen_free_banks;
 
   initial begin
     gen_mode         = GEN_OFF;
@@ -927,6 +929,7 @@ module rbm_tb;
     gen_hold_target  = 1024;
     gen_source_next  = 0;
     gen_bad_rate     = 0;
+    gen_free_banks   = 4'b1111;
   end
 
   function automatic int gen_source();
@@ -1587,6 +1590,79 @@ module rbm_tb;
     free_all();
     check_state("after workload drained");
     $display("FIGURE grant_latency_max_cycles %0d", latency_max);
+  endtask
+
+  // ==========================================================================
+  // conflict: one pop and one free in the same bank every cycle
+  // ==========================================================================
+  // Banks 2 and 3 are held at their watermark, so every admission goes to
+  // bank 0 or 1, and every free returns a slot of bank 0 or 1. Each of the
+  // two banks then reads and writes its descriptor macros in every cycle
+  // (second review, case 2).
+  task automatic test_conflict();
+    int steady;
+    int waited;
+    int slot;
+    steady = 2000;
+
+    // fill the pool to its watermark, all four banks
+    gen_mode         = GEN_WORKLOAD;
+    gen_source_base  = 0;
+    gen_source_count = SOURCES;
+    gen_source_step  = 1;
+    gen_class_count  = CLASSES;
+    gen_requests     = 1;
+    gen_frees        = 0;
+    waited = 0;
+    while (waited < 2500 && (held_in_bank(2) < SLOTS_PER_BANK - 24 || held_in_bank(3) < SLOTS_PER_BANK - 24)) begin
+      @(negedge clk);
+      waited++;
+    end
+    gen_requests = 0;
+    wait_idle();
+    check(held_in_bank(2) >= SLOTS_PER_BANK - 24 && held_in_bank(3) >= SLOTS_PER_BANK - 24,
+          $sformatf("conflict: banks 2 and 3 hold %0d and %0d slots, not near full", held_in_bank(2), held_in_bank(3)));
+
+    // return 400 slots to each of banks 0 and 1
+    for (int i = 0; i < 400; i++)
+      for (int b = 0; b < 2; b++) begin
+        slot = pick_held(b);
+        if (slot >= 0) queue_free(b, slot, cycle + 1, 0);
+      end
+    wait_idle(6000);
+
+    // steady window: two requests and two frees per cycle, banks 0 and 1 only
+    gen_free_banks  = 4'b0011;
+    gen_hold_target = held_total() - 40;
+    gen_requests    = 1;
+    gen_frees       = 1;
+    wait_cycles(200);
+    window_requests    = 0;
+    window_admissions  = 0;
+    window_frees       = 0;
+    window_start       = cycle + 1;
+    window_end         = window_start + steady;
+    window_open        = 1;
+    wait_cycles(steady);
+    gen_requests = 0;
+    gen_frees    = 0;
+    wait_cycles(MAX_LATENCY + 2);
+    window_open = 0;
+    $display("%0d conflict: %0d requests, %0d admissions, %0d frees in %0d cycles; banks 2 and 3 hold %0d and %0d",
+             cycle, window_requests, window_admissions, window_frees, steady, held_in_bank(2), held_in_bank(3));
+    check(window_requests == 2 * steady,
+          $sformatf("conflict: %0d requests accepted in %0d cycles", window_requests, steady));
+    check(window_admissions == 2 * steady,
+          $sformatf("conflict: %0d admissions in %0d cycles, some requests were NACKed", window_admissions, steady));
+    check(window_frees == 2 * steady,
+          $sformatf("conflict: %0d frees accepted in %0d cycles", window_frees, steady));
+
+    gen_mode       = GEN_OFF;
+    gen_free_banks = 4'b1111;
+    wait_idle();
+    check_state("after conflict");
+    free_all();
+    check_state("after conflict drained");
   endtask
 
   // ==========================================================================
@@ -2505,6 +2581,7 @@ module rbm_tb;
     start_up();
     case (test_name)
       "workload"  : test_workload();
+      "conflict"  : test_conflict();
       "nack"      : test_nack();
       "review"    : test_review();
       "storm"     : test_storm();

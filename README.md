@@ -61,8 +61,6 @@ Open, each listed in `signoff/pending` where a check reports it:
 - The bench catches 23 of 30 mutants drawn at the top, against 25 needed.
   The survivors are listed in `signoff/pending`. The bank's mutants pass.
 - Coverage has not been run. It joins CI at RTL freeze.
-- The descriptor-conflict case of the review table (pops and frees on one
-  descriptor macro in one bank) has no directed bench case yet.
 - Bank utilization is above target in both outlines. The outline is sized
   again from the first routed pass.
 - Clock trees, routing, GDS, hand-off views and the whole `signoff` run are
