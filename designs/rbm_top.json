@@ -73,6 +73,7 @@
       "+test=errors",
       "+test=resets",
       "+test=registers",
+      "+test=findings",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

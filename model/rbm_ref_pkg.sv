@@ -23,8 +23,9 @@ package rbm_ref_pkg;
   // A retry grant seen at edge v was issued at an edge in [v - ISSUE_WINDOW, v - 1]
   localparam int ISSUE_WINDOW   = 6;
 
-  // Expiry at take + timeout, give or take this many edges
-  localparam int EXPIRY_SLACK   = 3;
+  // A grant taken at edge t expires at t + timeout + 1, or up to this many
+  // edges later when several grants fall due together
+  localparam int EXPIRY_LATE    = 16;
 
   // A free acts on the admission state no later than this many edges after its record is seen
   localparam int RELEASE_SLACK  = 4;
@@ -122,6 +123,7 @@ package rbm_ref_pkg;
     int hi;
     int bank;
     int cls;
+    int seq;
     int id;
   } free_event_t;
 
@@ -202,6 +204,11 @@ package rbm_ref_pkg;
     table_entry_t grant_table[$];
     retry_seen_t retry_seen[$];
     int          retry_takes[$];
+    int          retry_take_sources[$];
+    int          class_of_seq[int];
+    int          stale_takes;
+    bit          margin_seen_ok;
+    bit          class_seen_ok[CLASSES];
     int          issue_patience;
 
     // History of retry_valid, indexed by edge modulo the depth
@@ -221,11 +228,9 @@ package rbm_ref_pkg;
 
     // Check results for the bench
     string errors[$];
-    string notes[$];
     int    lost_sync;
 
     // Figures
-    int nack_seen[8];
     int retried_admitted;
     int retried_no_bank;
     int retried_expired_in_window;
@@ -270,6 +275,11 @@ package rbm_ref_pkg;
       grant_table.delete();
       retry_seen.delete();
       retry_takes.delete();
+      retry_take_sources.delete();
+      class_of_seq.delete();
+      stale_takes    = 0;
+      margin_seen_ok = 0;
+      for (int c = 0; c < CLASSES; c++) class_seen_ok[c] = 0;
       issue_patience = 0;
       for (int i = 0; i < 64; i++) retry_valid_history[i] = 0;
       history_edge = at_edge;
@@ -418,12 +428,15 @@ package rbm_ref_pkg;
     // Events from the bench (real time)
     // ------------------------------------------------------------------------
     // A legal free accepted at edge f; returns an id for release_seen
-    function int free_accepted(int at_edge, int slot, int cls);
+    // The class is that of the admission (a retried request is charged to its
+    // entry's class), known once the frontier has passed the decision.
+    function int free_accepted(int at_edge, int slot, int cls, int seq);
       free_event_t event_entry;
       event_entry.lo   = (at_edge + 1) * 4 + KEY_EVENT;
       event_entry.hi   = KEY_INF;
       event_entry.bank = slot >> 10;
       event_entry.cls  = cls;
+      event_entry.seq  = seq;
       event_entry.id   = next_free_id;
       next_free_id++;
       free_events.push_back(event_entry);
@@ -476,8 +489,9 @@ package rbm_ref_pkg;
       count_hi[C_RETRY_ISSUED]++;
     endfunction
 
-    function void retry_taken(int at_edge);
+    function void retry_taken(int at_edge, int source);
       retry_takes.push_back(at_edge);
+      retry_take_sources.push_back(source);
     endfunction
 
     function void note_retry_valid(int at_edge, bit value);
@@ -506,6 +520,7 @@ package rbm_ref_pkg;
           if (pop_keys[b][i] >= dk - 4 * FLAG_LAG - 4) flag_hi[b]++;
       end
       foreach (free_events[i]) begin
+        if (class_of_seq.exists(free_events[i].seq)) free_events[i].cls = class_of_seq[free_events[i].seq];
         certain  = (dk > free_events[i].hi);
         possible = (dk > free_events[i].lo);
         pool_lo += certain;
@@ -533,6 +548,10 @@ package rbm_ref_pkg;
       reservation_t kept_reservations[$];
       foreach (free_events[i]) begin
         if (dk > free_events[i].hi + 4 * FLAG_LAG + 8) begin
+          if (class_of_seq.exists(free_events[i].seq)) begin
+            free_events[i].cls = class_of_seq[free_events[i].seq];
+            class_of_seq.delete(free_events[i].seq);
+          end
           frees_folded++;
           in_use_base[free_events[i].cls]--;
           bank_frees_folded[free_events[i].bank]++;
@@ -609,8 +628,9 @@ package rbm_ref_pkg;
       entry = grant_table[index];
       grant_table.delete(index);
       end_reservation(entry.source, key_lo, key_hi);
+      // reason 1 NACKs while outstanding are counted, the reason 4 NACK is not
       list_append(entry.source, key_lo, key_hi, entry.seq, entry.cls,
-                  entry.count, entry.count + entry.unsure + entry.residency + no_bank);
+                  entry.count + entry.residency, entry.count + entry.unsure + entry.residency);
       if (no_bank) begin
         // the specification leaves open whether this counts as an expiry
         count_hi[C_RETRY_EXPIRED]++;
@@ -654,8 +674,9 @@ package rbm_ref_pkg;
 
       // takes start the expiry timers
       while (retry_takes.size() > 0 && retry_takes[0] <= at_edge) begin
-        take(retry_takes[0]);
+        take(retry_takes[0], retry_take_sources[0]);
         void'(retry_takes.pop_front());
+        void'(retry_take_sources.pop_front());
       end
     endfunction
 
@@ -663,6 +684,38 @@ package rbm_ref_pkg;
     function void advance_after(int at_edge);
       if (lost_sync) return;
       check_issue_liveness(at_edge);
+      check_margins(at_edge);
+    endfunction
+
+    // Only a register write moves the pool below the watermark plus
+    // reservations, or a class above its quota: admissions and issues never do.
+    function void check_margins(int at_edge);
+      int total_lo;
+      int total_hi;
+      compute_ranges(at_edge * 4 + 3);
+      if (!config_settled(at_edge)) begin
+        margin_seen_ok = 0;
+        for (int c = 0; c < CLASSES; c++) class_seen_ok[c] = 0;
+        return;
+      end
+      if (pool_lo - reserved_hi >= pool_wm()) begin
+        margin_seen_ok = 1;
+      end else if (margin_seen_ok && pool_hi - reserved_lo < pool_wm()) begin
+        error($sformatf("pool %0d..%0d with %0d..%0d reserved fell below the watermark %0d",
+                        pool_lo, pool_hi, reserved_lo, reserved_hi, pool_wm()));
+        margin_seen_ok = 0;
+      end
+      for (int c = 0; c < CLASSES; c++) begin
+        total_lo = in_use_lo[c] + class_reserved_lo[c];
+        total_hi = in_use_hi[c] + class_reserved_hi[c];
+        if (total_hi <= quota(c)) begin
+          class_seen_ok[c] = 1;
+        end else if (class_seen_ok[c] && total_lo > quota(c)) begin
+          error($sformatf("class %0d holds %0d..%0d in use and reserved, above its quota %0d",
+                          c, total_lo, total_hi, quota(c)));
+          class_seen_ok[c] = 0;
+        end
+      end
     endfunction
 
     function void open_reservation(retry_seen_t seen);
@@ -677,18 +730,20 @@ package rbm_ref_pkg;
       reservations.push_back(entry);
     endfunction
 
-    function void take(int at_edge);
+    // A grant whose entry was consumed before it was taken is stale: it names a
+    // request already admitted, and the block holds nothing for it.
+    function void take(int at_edge, int source);
       int index;
       index = -1;
       foreach (grant_table[i])
-        if (grant_table[i].taken < 0 && index < 0) index = i;
+        if (grant_table[i].taken < 0 && grant_table[i].source == source && index < 0) index = i;
       if (index < 0) begin
-        error("retry grant taken that the model does not hold");
+        stale_takes++;
         return;
       end
       grant_table[index].taken     = at_edge;
-      grant_table[index].expiry_lo = imax(at_edge, at_edge + timeout() - EXPIRY_SLACK) * 4 + KEY_EVENT;
-      grant_table[index].expiry_hi = (at_edge + timeout() + EXPIRY_SLACK) * 4 + KEY_EVENT;
+      grant_table[index].expiry_lo = (at_edge + timeout() + 1) * 4 + KEY_EVENT;
+      grant_table[index].expiry_hi = (at_edge + timeout() + 1 + EXPIRY_LATE) * 4 + KEY_EVENT;
       foreach (reservations[i])
         if (reservations[i].source == grant_table[index].source && !reservations[i].closed) begin
           reservations[i].end_lo = grant_table[index].expiry_lo;
@@ -901,7 +956,6 @@ package rbm_ref_pkg;
       compute_ranges(dk);
       what = result.granted ? $sformatf("granted slot 0x%03h", result.slot)
                             : $sformatf("NACKed with reason %0d", result.reason);
-      if (!result.granted && result.reason >= 1 && result.reason <= 4) nack_seen[result.reason]++;
 
       // bank flags
       bank_pass  = 0;
@@ -926,7 +980,7 @@ package rbm_ref_pkg;
           if (bank == excluded || flag_hi[bank] < AVAIL_LEVEL)
             error($sformatf("lane %0d retried request of source %0d granted bank %0d with %0d free at most",
                             lane, src, bank, flag_hi[bank]));
-          admit(dk, src, cls, bank, result.slot, 1);
+          admit(dk, src, grant_table[index].cls, seq, bank, 1);
           grant_table.delete(index);
           end_reservation(src, dk, dk);
           src_state[src] = SRC_IDLE;
@@ -938,15 +992,14 @@ package rbm_ref_pkg;
                             lane, src));
           count_lo[C_NACK_BANK]++;
           count_hi[C_NACK_BANK]++;
-          expire_entry(index, dk, dk, 1);
+          expire_entry(index, (dk / 4) * 4, (dk / 4) * 4 + 1, 1);
           retried_no_bank++;
         end else if (result.reason == 1 && may_expire) begin
           // the entry expired first; that expiry is placed no later than this decision
           expire_entry(index, grant_table[index].expiry_lo, dk - 1, 0);
           count_lo[C_NACK_FLAGGED]++;
           count_hi[C_NACK_FLAGGED]++;
-          src_count_lo[src] = saturate(src_count_lo[src] + 1);
-          src_count_hi[src] = saturate(src_count_hi[src] + 1);
+          src_nack_keys[src].push_back(dk);
           retried_expired_in_window++;
         end else begin
           error($sformatf("lane %0d retried request of source %0d seq %0d %s, expected a grant",
@@ -967,7 +1020,7 @@ package rbm_ref_pkg;
           index = table_index(src);
           if (index >= 0) grant_table[index].residency++;
         end
-        if (result.granted) admit(dk, src, cls, bank, result.slot, 0);
+        if (result.granted) admit(dk, src, cls, seq, bank, 0);
         return;
       end
 
@@ -992,7 +1045,7 @@ package rbm_ref_pkg;
                           class_reserved_lo[cls], class_reserved_hi[cls], quota(cls),
                           pool_lo, pool_hi, reserved_lo, reserved_hi, pool_wm(),
                           bank, flag_lo[bank], flag_hi[bank], bank_wm()));
-        admit(dk, src, cls, bank, result.slot, 0);
+        admit(dk, src, cls, seq, bank, 0);
         return;
       end
       case (result.reason)
@@ -1024,8 +1077,9 @@ package rbm_ref_pkg;
       count_hi[index]++;
     endfunction
 
-    function void admit(int dk, int src, int cls, int bank, int slot, bit retried);
+    function void admit(int dk, int src, int cls, int seq, int bank, bit retried);
       admitted_total++;
+      class_of_seq[seq] = cls;
       in_use_base[cls]++;
       pops_total[bank]++;
       pop_keys[bank].push_back(dk);
@@ -1062,31 +1116,8 @@ package rbm_ref_pkg;
       return flag_lo[bank];
     endfunction
 
-    function int listed_count();
-      return order_list.size();
-    endfunction
-
-    function int table_count();
-      return grant_table.size();
-    endfunction
-
     function bit is_flagged(int source);
       return flagged[source];
-    endfunction
-
-    function bit quiet();
-      foreach (free_events[i])
-        if (free_events[i].hi == KEY_INF) return 0;
-      return (retry_seen.size() == 0 && retry_takes.size() == 0);
-    endfunction
-
-    // Edge by which every running expiry is over, or -1 when none runs
-    function int expiry_horizon();
-      int horizon;
-      horizon = -1;
-      foreach (grant_table[i])
-        if (grant_table[i].taken >= 0) horizon = imax(horizon, grant_table[i].expiry_hi / 4);
-      return horizon;
     endfunction
 
     function int expiry_start();

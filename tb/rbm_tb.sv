@@ -238,6 +238,10 @@ module rbm_tb;
   int          retry_log_count[$];
   int          retry_log_edge[$];
   int          retry_take_edge[$];
+  int          seq_outstanding[int];
+  bit          seq_granted[int];
+  bit          seq_grant_kept[int];
+  int          stale_grants;
 
   // Output holding checks
   bit          rel_hold      [2];
@@ -270,12 +274,9 @@ module rbm_tb;
   int          window_admissions;
   int          window_frees;
   int          window_latency_max;
-  int          accept_edges[2][$];
   int          bank_grants[4];
 
   // Handshake tasks for the drivers
-  bit          req_pair_go;
-  bit          free_pair_go;
   logic        rel_ready_mode [2];
   int          rel_ready_random;
   int          retry_ready_random;
@@ -294,6 +295,7 @@ module rbm_tb;
     retry_holding   = 0;
     retry_grants_seen = 0;
     retry_taken_count = 0;
+    stale_grants      = 0;
     auto_retry      = 1;
     auto_retry_delay= 0;
     core_in_reset   = 0;
@@ -386,6 +388,8 @@ module rbm_tb;
     for (int b = 0; b < 4; b++) held_list[b].delete();
     retry_holding  = 0;
     tolerate_bank  = -1;
+    seq_outstanding.delete();
+    seq_grant_kept.delete();
     model.reset(at_edge);
     frontier_start = at_edge + 1;
   endfunction
@@ -484,12 +488,12 @@ module rbm_tb;
         request.reason  = 0;
         request.latency = 0;
         requests[next_request_id] = request;
+        seq_outstanding[header_seq(request.header)] = seq_outstanding.exists(header_seq(request.header)) ?
+                                                      seq_outstanding[header_seq(request.header)] + 1 : 1;
         lane_pending[l].push_back(next_request_id);
         decide_order.push_back(next_request_id);
         next_request_id++;
         requests_total++;
-        accept_edges[l].push_back(cycle);
-        if (accept_edges[l].size() > 8) void'(accept_edges[l].pop_front());
         if (window_open && cycle >= window_start && cycle < window_end) window_requests++;
       end
     end
@@ -566,6 +570,12 @@ module rbm_tb;
       end
       requests[id] = request;
       outcome[seq] = request;
+      if (seq_outstanding.exists(seq)) seq_outstanding[seq]--;
+      seq_granted[seq] = request.granted;
+      if (seq_grant_kept.exists(seq)) begin
+        if (!request.granted && auto_retry) queue_request(l, header_by_seq[seq], cycle + auto_retry_delay, 0);
+        seq_grant_kept.delete(seq);
+      end
       if (trace) $display("%0d gnt%0d source %0d seq %0d class %0d accepted %0d: %s", cycle, l, header_source(request.header),
                           seq, header_class(request.header), request.accept,
                           request.granted ? $sformatf("slot 0x%03h", request.slot) : $sformatf("NACK %0d", request.reason));
@@ -596,7 +606,7 @@ module rbm_tb;
       expect_entry.record = '0;
       if (expect_entry.legal) begin
         expect_entry.record   = make_record(slot, held_source[slot], held_seq[slot]);
-        expect_entry.model_id = model.free_accepted(cycle, slot, held_class[slot]);
+        expect_entry.model_id = model.free_accepted(cycle, slot, held_class[slot], held_seq[slot]);
         release_slot(slot);
       end else begin
         model.illegal_free(expect_entry.bad);
@@ -688,9 +698,14 @@ module rbm_tb;
       retry_holding = 0;
       retry_taken_count++;
       retry_take_edge[retry_take_edge.size() - 1] = cycle;
-      model.retry_taken(cycle);
-      if (auto_retry && header_by_seq.exists(seq))
-        queue_request(cycle % 2, header_by_seq[seq], cycle + auto_retry_delay, 0);
+      model.retry_taken(cycle, source);
+      // the host uses a grant at once, keeps it while the request is outstanding,
+      // and drops it when the request was granted meanwhile (stale grant)
+      if (auto_retry && header_by_seq.exists(seq)) begin
+        if (seq_outstanding.exists(seq) && seq_outstanding[seq] > 0) seq_grant_kept[seq] = 1;
+        else if (seq_granted.exists(seq) && seq_granted[seq]) stale_grants++;
+        else queue_request(cycle % 2, header_by_seq[seq], cycle + auto_retry_delay, 0);
+      end
     end
   endfunction
 
@@ -1066,8 +1081,8 @@ module rbm_tb;
   endfunction
 
   // order: 0 address and data together, 1 address first, 2 data first
-  task automatic axi_write(int addr, int data, int strobe, int order, output logic [1:0] resp,
-                           output bit done, input int bready_delay = 0);
+  task automatic axi_write_engine(int addr, int data, int strobe, int order, output logic [1:0] resp,
+                                  output bit done, input int bready_delay, input bit release_reset);
     bit aw_done;
     bit w_done;
     bit aw_go;
@@ -1083,6 +1098,7 @@ module rbm_tb;
     resp    = 2'b11;
     epoch   = axi_epoch;
     axi_point();
+    if (release_reset) axi_aresetn = 1;
     axi_awaddr = addr[11:0];
     axi_wdata  = data;
     axi_wstrb  = strobe[3:0];
@@ -1139,8 +1155,8 @@ module rbm_tb;
     end
   endtask
 
-  task automatic axi_read(int addr, output logic [31:0] data, output logic [1:0] resp,
-                          output bit done, input int rready_delay = 0);
+  task automatic axi_read_engine(int addr, output logic [31:0] data, output logic [1:0] resp,
+                                 output bit done, input int rready_delay, input bit release_reset);
     bit ar_go;
     bit r_go;
     int r_rise;
@@ -1152,6 +1168,7 @@ module rbm_tb;
     data  = '0;
     epoch = axi_epoch;
     axi_point();
+    if (release_reset) axi_aresetn = 1;
     axi_araddr  = addr[11:0];
     axi_arvalid = 1;
     axi_rready  = (rready_delay == 0);
@@ -1191,6 +1208,102 @@ module rbm_tb;
         return;
       end
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One process per channel runs the transactions
+  // --------------------------------------------------------------------------
+  // Tests post jobs and wait for them, so that each transaction body exists
+  // once in the compiled bench instead of once per call.
+  typedef struct {
+    int addr;
+    int data;
+    int strobe;
+    int order;
+    int delay;
+    bit release_reset;
+  } axi_job_t;
+
+  axi_job_t    write_jobs[$];
+  axi_job_t    read_jobs[$];
+  int          write_posted;
+  int          write_finished;
+  int          read_posted;
+  int          read_finished;
+  logic [1:0]  write_resp_of[int];
+  bit          write_done_of[int];
+  logic [1:0]  read_resp_of[int];
+  bit          read_done_of[int];
+  logic [31:0] read_data_of[int];
+
+  initial begin : write_channel
+    logic [1:0] resp;
+    bit         done;
+    write_posted   = 0;
+    write_finished = 0;
+    forever begin
+      while (write_jobs.size() == 0) @(negedge clk);
+      axi_write_engine(write_jobs[0].addr, write_jobs[0].data, write_jobs[0].strobe, write_jobs[0].order,
+                       resp, done, write_jobs[0].delay, write_jobs[0].release_reset);
+      void'(write_jobs.pop_front());
+      write_resp_of[write_finished] = resp;
+      write_done_of[write_finished] = done;
+      write_finished++;
+    end
+  end
+
+  initial begin : read_channel
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    read_posted   = 0;
+    read_finished = 0;
+    forever begin
+      while (read_jobs.size() == 0) @(negedge clk);
+      axi_read_engine(read_jobs[0].addr, data, resp, done, read_jobs[0].delay, read_jobs[0].release_reset);
+      void'(read_jobs.pop_front());
+      read_data_of[read_finished] = data;
+      read_resp_of[read_finished] = resp;
+      read_done_of[read_finished] = done;
+      read_finished++;
+    end
+  end
+
+  task automatic axi_write(int addr, int data, int strobe, int order, output logic [1:0] resp,
+                           output bit done, input int bready_delay = 0, input bit release_reset = 0);
+    axi_job_t job;
+    int       id;
+    job.addr          = addr;
+    job.data          = data;
+    job.strobe        = strobe;
+    job.order         = order;
+    job.delay         = bready_delay;
+    job.release_reset = release_reset;
+    id = write_posted;
+    write_posted++;
+    write_jobs.push_back(job);
+    while (write_finished <= id) @(negedge clk);
+    resp = write_resp_of[id];
+    done = write_done_of[id];
+  endtask
+
+  task automatic axi_read(int addr, output logic [31:0] data, output logic [1:0] resp,
+                          output bit done, input int rready_delay = 0, input bit release_reset = 0);
+    axi_job_t job;
+    int       id;
+    job.addr          = addr;
+    job.data          = 0;
+    job.strobe        = 0;
+    job.order         = 0;
+    job.delay         = rready_delay;
+    job.release_reset = release_reset;
+    id = read_posted;
+    read_posted++;
+    read_jobs.push_back(job);
+    while (read_finished <= id) @(negedge clk);
+    data = read_data_of[id];
+    resp = read_resp_of[id];
+    done = read_done_of[id];
   endtask
 
   // Register write as the configuration sees it
@@ -1353,8 +1466,31 @@ module rbm_tb;
     end
   endtask
 
-  // Registers that the model predicts, at a quiet point
+  // Registers that the model predicts, at a quiet point; run by one process
+  string check_labels[$];
+  int    checks_posted;
+  int    checks_finished;
+
+  initial begin : state_checker
+    checks_posted   = 0;
+    checks_finished = 0;
+    forever begin
+      while (check_labels.size() == 0) @(negedge clk);
+      check_state_body(check_labels[0]);
+      void'(check_labels.pop_front());
+      checks_finished++;
+    end
+  end
+
   task automatic check_state(string label);
+    int id;
+    id = checks_posted;
+    checks_posted++;
+    check_labels.push_back(label);
+    while (checks_finished <= id) @(negedge clk);
+  endtask
+
+  task automatic check_state_body(string label);
     int grants_lo;
     int grants_hi;
     int length_lo;
@@ -1589,7 +1725,7 @@ module rbm_tb;
     check_state("after workload");
     free_all();
     check_state("after workload drained");
-    $display("FIGURE grant_latency_max_cycles %0d", latency_max);
+    $display("FIGURE grant_latency_max_cycles %0d", window_latency_max);
   endtask
 
   // ==========================================================================
@@ -1766,11 +1902,11 @@ module rbm_tb;
     wait_retry_taken(index);
     take_edge = retry_take_edge[index];
     irq_edge  = -1;
-    while (cycle < take_edge + 60 + 20) begin
+    while (cycle < take_edge + 60 + EXPIRY_LATE + 10) begin
       @(negedge clk);
       if (irq && irq_edge < 0) irq_edge = cycle;
     end
-    check(irq_edge >= take_edge + 60 - EXPIRY_SLACK && irq_edge <= take_edge + 60 + EXPIRY_SLACK + 6,
+    check(irq_edge >= take_edge + 60 + 1 && irq_edge <= take_edge + 60 + 1 + EXPIRY_LATE + 4,
           $sformatf("retry grant taken at %0d with timeout 60: irq at %0d", take_edge, irq_edge));
     expect_retry(index + 1, 50, seq_first, 1, 80, "grant issued again after expiry");
     retry_and_admit(index + 1, 0, "after expiry");
@@ -1998,7 +2134,7 @@ module rbm_tb;
             $sformatf("case 3: lane 1 retried request with no bank %s, expected NACK reason 4",
                       result.granted ? "granted" : $sformatf("NACKed with reason %0d", result.reason)));
       // treated as expired: listed again and granted again
-      expect_retry(index + 2, 801, seqs[1], -1, 80, "case 3 grant after no bank");
+      expect_retry(index + 2, 801, seqs[1], retry_log_count[index + 1], 80, "case 3 grant after no bank, count unchanged");
       outcome.delete(seqs[1]);
       retry_and_admit(index + 2, 1, "case 3 after no bank");
     end
@@ -2300,14 +2436,12 @@ module rbm_tb;
           @(negedge clk);
           if (!req_ready[0] || !req_ready[1]) ready_dropped = 1;
         end
-        axi_point();
-        axi_aresetn = 1;
       end
     join
     check(!done, "read in flight at AXI reset was answered");
     check(!ready_dropped, "request lanes not ready during an AXI reset");
-    // first access in the first cycle after the reset ends
-    axi_read(int'(REG_QUOTA) + 4 * 3, data, resp, done);
+    // first access presented in the first cycle after the reset ends
+    axi_read(int'(REG_QUOTA) + 4 * 3, data, resp, done, 0, 1);
     check(done && resp == 2'b00 && data == 777,
           $sformatf("first read after AXI reset: done %0b resp %02b data %0d, expected 777", done, resp, data));
     wait_cycles(300);
@@ -2455,7 +2589,7 @@ module rbm_tb;
       @(negedge clk);
       if (irq && irq_edge < 0) irq_edge = cycle;
     end
-    check(irq_edge >= start && irq_edge <= start + 1 + EXPIRY_SLACK + 6,
+    check(irq_edge >= start + 2 && irq_edge <= start + 2 + EXPIRY_LATE + 4,
           $sformatf("timeout 0: grant taken at %0d, irq at %0d", start, irq_edge));
     // the grant keeps expiring and coming back; hold it, then answer it
     retry_ready = 0;
@@ -2501,6 +2635,317 @@ module rbm_tb;
     check_state("registers end");
   endtask
 
+  // ==========================================================================
+  // findings: counterexamples and rules from the retry protocol models
+  // ==========================================================================
+  task automatic test_findings();
+    request_t result;
+    int seq;
+    int seqs[4];
+    int index;
+    int slot;
+    int slot_a;
+    int source;
+    int take_edge;
+    int start;
+    bit seen;
+    logic [31:0] data;
+    logic [63:0] header;
+    auto_retry = 0;
+
+    // ---- stale retry grant: expiry, second grant held, request answered first (M1 a)
+    reg_write(int'(REG_RETRY_TIMEOUT), 4);
+    reg_write(int'(REG_QUOTA), 1);
+    wait_cycles(FRONTIER_LAG + 4);
+    request_now(0, 200, 0, result);
+    check(result.granted, "stale grant: class 0 slot not granted");
+    list_source(5, 0, 2, seq);
+    index = retry_log_source.size();
+    free_slot_now(0, pick_held_class(0));
+    expect_retry(index, 5, seq, 1, 60, "stale grant, first grant");
+    wait_retry_taken(index);
+    retry_ready = 0;
+    expect_retry(index + 1, 5, seq, 1, 60, "stale grant, second grant after expiry");
+    outcome.delete(seq);
+    queue_request(0, header_by_seq[seq], cycle + 1, 0);
+    expect_grant(seq, "stale grant, request matching an entry not yet taken");
+    wait_cycles(20);
+    retry_ready = 1;
+    wait_retry_taken(index + 1);
+    expect_no_retry(100, "stale grant taken");
+    reg_read(int'(REG_RESERVED), data);
+    check(data == 0, $sformatf("stale grant: RESERVED %0d, expected 0", data));
+    reg_read(int'(REG_STATUS), data);
+    check(data[15:8] == 0, $sformatf("stale grant: %0d grant entries in use, expected 0", data[15:8]));
+
+    // ---- request answered before any grant is taken (M1 b, M5)
+    retry_ready = 0;
+    list_source(6, 0, 2, seq);
+    index = retry_log_source.size();
+    free_slot_now(0, pick_held_class(0));
+    expect_retry(index, 6, seq, 1, 60, "grant held in the output");
+    outcome.delete(seq);
+    queue_request(1, header_by_seq[seq], cycle + 1, 0);
+    expect_grant(seq, "request matching a grant that is not taken");
+    retry_ready = 1;
+    wait_retry_taken(index);
+    expect_no_retry(60, "stale grant after a match");
+    reg_read(int'(REG_RESERVED), data);
+    check(data == 0, $sformatf("match before take: RESERVED %0d, expected 0", data));
+    reg_write(int'(REG_RETRY_TIMEOUT), int'(RETRY_TIMEOUT_RESET));
+    check_state("stale grants");
+
+    // ---- retried request with another class in its header (M3)
+    reg_write(int'(REG_QUOTA) + 4, 2);
+    wait_cycles(FRONTIER_LAG + 4);
+    list_source(3, 0, 2, seq);
+    index = retry_log_source.size();
+    free_slot_now(0, pick_held_class(0));
+    expect_retry(index, 3, seq, 1, 60, "class of the entry");
+    wait_retry_taken(index);
+    header = header_by_seq[seq];
+    header[HDR_CLASS_LSB +: CLASS_W] = 3'd1;
+    outcome.delete(seq);
+    queue_request(0, header, cycle + 1, 0);
+    expect_grant(seq, "retried request with class 1 in its header");
+    wait_cycles(FRONTIER_LAG + 4);
+    reg_read(int'(REG_IN_USE), data);
+    check(data == 1, $sformatf("retried request charged to its header class: IN_USE[0] %0d, expected 1", data));
+    reg_read(int'(REG_IN_USE) + 4, data);
+    check(data == 0, $sformatf("retried request charged to its header class: IN_USE[1] %0d, expected 0", data));
+    free_slot_now(1, outcome[seq].slot);
+    wait_idle();
+    reg_read(int'(REG_IN_USE), data);
+    check(data == 0, $sformatf("after the free of the retried slot: IN_USE[0] %0d, expected 0", data));
+    check_state("class of a retried request");
+
+    // ---- head of the list blocked by its class quota (M7)
+    reg_write(int'(REG_QUOTA) + 4, 1);
+    wait_cycles(FRONTIER_LAG + 4);
+    request_now(0, 210, 0, result);
+    request_now(1, 211, 1, result);
+    list_source(20, 0, 2, seqs[0]);
+    list_source(21, 1, 2, seqs[1]);
+    index = retry_log_source.size();
+    free_slot_now(1, pick_held_class(1));
+    expect_no_retry(100, "head of class 0 blocked, class 1 has room");
+    free_slot_now(0, pick_held_class(0));
+    expect_retry(index, 20, seqs[0], 1, 60, "blocked head released");
+    expect_retry(index + 1, 21, seqs[1], 1, 60, "source behind the blocked head");
+    retry_and_admit(index, 0, "blocked head");
+    retry_and_admit(index + 1, 1, "source behind the blocked head");
+    check_state("head-of-line blocking");
+
+    // ---- pending bit cleared by a retried admission (P2), lanes 0 and 1 and back to back
+    reg_write(int'(REG_QUOTA) + 8, 1);
+    wait_cycles(FRONTIER_LAG + 4);
+    for (int variant = 0; variant < 2; variant++) begin
+      request_now(0, 220, 2, result);
+      list_source(7, 2, 2, seq);
+      index = retry_log_source.size();
+      free_slot_now(0, pick_held_class(2));
+      expect_retry(index, 7, seq, 1, 60, "pending bit after a retried admission");
+      wait_retry_taken(index);
+      outcome.delete(seq);
+      header = new_header(7, 2);
+      if (variant == 0) begin
+        queue_request(0, header_by_seq[seq], cycle + 1, pair_counter);
+        queue_request(1, header, cycle + 1, pair_counter);
+        pair_counter++;
+      end else begin
+        queue_request(0, header_by_seq[seq], cycle + 1, 0);
+        queue_request(0, header, cycle + 1, 0);
+      end
+      expect_grant(seq, "retried request beside a new one");
+      wait_outcome(header_seq(header), result);
+      check(result.known && (result.granted || result.reason != 1),
+            $sformatf("new request of a source just admitted got NACK reason %0d (variant %0d)", result.reason, variant));
+      // the new request was NACKed for quota and listed: answer its grant
+      if (!result.granted) begin
+        index = retry_log_source.size();
+        free_slot_now(0, pick_held_class(2));
+        expect_retry(index, 7, header_seq(header), 1, 60, "new request of the admitted source");
+        retry_and_admit(index, 1, "new request of the admitted source");
+      end
+      free_all();
+    end
+    check_state("pending bit");
+
+    // ---- duplicate retried request back to back (P3 a)
+    request_now(0, 230, 2, result);
+    list_source(8, 2, 2, seq);
+    index = retry_log_source.size();
+    free_slot_now(0, pick_held_class(2));
+    expect_retry(index, 8, seq, 1, 60, "duplicate retried request");
+    wait_retry_taken(index);
+    queue_request(0, header_by_seq[seq], cycle + 1, 0);
+    queue_request(0, header_by_seq[seq], cycle + 1, 0);
+    wait_requests();
+    wait_cycles(FRONTIER_LAG + 4);
+    reg_read(int'(REG_RESERVED), data);
+    check(data == 0, $sformatf("duplicate retried request: RESERVED %0d, expected 0", data));
+    // the second copy is ordinary: at quota it is NACKed and listed again
+    index = retry_log_source.size();
+    if (model.is_flagged(8)) begin
+      free_slot_now(0, pick_held_class(2));
+      expect_retry(index, 8, seq, 1, 60, "duplicate listed again");
+      retry_and_admit(index, 0, "duplicate listed again");
+    end
+    reg_write(int'(REG_QUOTA), int'(QUOTA_RESET));
+    reg_write(int'(REG_QUOTA) + 4, int'(QUOTA_RESET));
+    reg_write(int'(REG_QUOTA) + 8, int'(QUOTA_RESET));
+    free_all();
+    check_state("duplicate retried request");
+
+    // ---- retried request looked up in its expiry cycle, timeout 1 (P3 b)
+    reg_write(int'(REG_RETRY_TIMEOUT), 1);
+    fill(100, 300, 100, -1);
+    set_pool_margin(0);
+    for (int offset = -2; offset <= 2; offset++) begin
+      list_source(40, 4, 3, seq);
+      index = retry_log_source.size();
+      retry_ready = 0;
+      free_slot_now(0, pick_held(offset & 3));
+      expect_retry(index, 40, seq, -1, 60, "timeout 1");
+      outcome.delete(seq);
+      // the grant is taken at the next edge; aim the lookup at the expiry cycle
+      retry_ready = 1;
+      queue_request(0, header_by_seq[seq], cycle + 1 + offset + 1, 0);
+      wait_outcome(seq, result);
+      $display("%0d timeout 1, offset %0d: %s", cycle, offset,
+               result.granted ? "admitted" : $sformatf("NACK reason %0d", result.reason));
+      // after an expiry the grant keeps coming back; answer the one held
+      while (!result.granted) begin
+        retry_ready = 0;
+        wait_cycles(20);
+        reg_write(int'(REG_RETRY_TIMEOUT), int'(RETRY_TIMEOUT_RESET));
+        wait_cycles(FRONTIER_LAG + 4);
+        index = retry_log_source.size() - 1;
+        retry_ready = 1;
+        retry_and_admit(index, 1, "timeout 1, answered");
+        result.granted = 1;
+        reg_write(int'(REG_RETRY_TIMEOUT), 1);
+      end
+      wait_idle();
+    end
+    reg_write(int'(REG_RETRY_TIMEOUT), int'(RETRY_TIMEOUT_RESET));
+    check_state("timeout 1");
+
+    // ---- one source on both lanes at the watermark: count 2 (P4 a); NACK order within a cycle (P5)
+    send_pair(41, 0, 41, 0, seqs[0], seqs[1]);
+    expect_nack(seqs[0], 3, "one source on both lanes, lane 0");
+    expect_nack(seqs[1], 1, "one source on both lanes, lane 1");
+    send_pair(42, 0, 43, 0, seqs[2], seqs[3]);
+    expect_nack(seqs[2], 3, "two sources in one cycle, lane 0");
+    expect_nack(seqs[3], 3, "two sources in one cycle, lane 1");
+    index = retry_log_source.size();
+    free_some(3);
+    expect_retry(index, 41, seqs[0], 2, 80, "count of a source NACKed on both lanes");
+    expect_retry(index + 1, 42, seqs[2], 1, 80, "lane 0 listed first");
+    expect_retry(index + 2, 43, seqs[3], 1, 80, "lane 1 listed second");
+    for (int i = 0; i < 3; i++) retry_and_admit(index + i, i % 2, "count and order");
+    restore_defaults();
+    free_all();
+    check_state("count and order");
+
+    // the pool at the watermark again for the next case
+    fill(100, 300, 100, -1);
+    set_pool_margin(0);
+
+    // ---- retry issue against sustained ordinary traffic (P1a)
+    list_source(9, 0, 3, seq);
+    index = retry_log_source.size();
+    auto_retry       = 1;
+    auto_retry_delay = 0;
+    gen_mode         = GEN_WORKLOAD;
+    gen_source_base  = 300;
+    gen_source_count = 500;
+    gen_source_step  = 1;
+    gen_class_count  = CLASSES;
+    gen_hold_target  = held_total() - 2;
+    gen_requests     = 1;
+    gen_frees        = 1;
+    start = cycle;
+    wait_retry(index, 300, seen);
+    check(seen && retry_log_source[index] == 9 && retry_log_edge[index] <= start + 40,
+          $sformatf("retry grant for source 9 under full traffic: %s",
+                    seen ? $sformatf("source %0d at %0d cycles", retry_log_source[index], retry_log_edge[index] - start) : "none"));
+    wait_cycles(300);
+    gen_requests = 0;
+    gen_frees    = 0;
+    gen_mode     = GEN_OFF;
+    wait_idle();
+    restore_defaults();
+    free_all();
+    check_state("issue under traffic");
+
+    // ---- watermark above the pool stops every grant until lowered (M6)
+    auto_retry = 0;
+    reg_write(int'(REG_POOL_WM), 4095);
+    wait_cycles(FRONTIER_LAG + 4);
+    index = retry_log_source.size();
+    for (int i = 0; i < 3; i++) list_source(50 + i, 1, 3, seqs[i]);
+    expect_no_retry(200, "pool watermark 4095");
+    reg_write(int'(REG_POOL_WM), 64);
+    for (int i = 0; i < 3; i++) expect_retry(index + i, 50 + i, seqs[i], 1, 80, "pool watermark lowered");
+    for (int i = 0; i < 3; i++) retry_and_admit(index + i, i % 2, "pool watermark lowered");
+    restore_defaults();
+    free_all();
+    check_state("pool watermark above the pool");
+
+    // ---- issue and an ordinary admission race for the last class place (P1)
+    reg_write(int'(REG_QUOTA) + 4, 2);
+    wait_cycles(FRONTIER_LAG + 4);
+    request_now(0, 60, 1, result);
+    request_now(1, 60, 1, result);
+    list_source(61, 1, 2, seq);
+    index = retry_log_source.size();
+    slot_a = pick_held_class(1);
+    free_slot_now(0, slot_a);
+    for (int i = 0; i < 12; i++) queue_request(1, new_header(60, 1), cycle + 1, 0);
+    wait_requests();
+    expect_retry(index, 61, seq, 1, 80, "issue beside ordinary admissions");
+    retry_and_admit(index, 0, "issue beside ordinary admissions");
+    // source 60 was NACKed in the race and is listed
+    while (model.is_flagged(60)) begin
+      index = retry_log_source.size();
+      free_slot_now(0, pick_held_class(1));
+      wait_retry(index, 80, seen);
+      if (!seen) break;
+      retry_and_admit(index, 1, "source 60 after the race");
+    end
+    reg_write(int'(REG_QUOTA) + 4, int'(QUOTA_RESET));
+    free_all();
+    check_state("issue and admission race");
+
+    // ---- grant may lead the NACK word (M2): free lands around the decide
+    reg_write(int'(REG_QUOTA), 1);
+    wait_cycles(FRONTIER_LAG + 4);
+    request_now(0, 70, 0, result);
+    for (int delta = -6; delta <= 6; delta += 2) begin
+      slot = pick_held_class(0);
+      seq  = send(0, 4, 0);
+      queue_free(1, slot, cycle + 4 + delta, 0);
+      wait_outcome(seq, result);
+      if (!result.granted) begin
+        check(result.reason == 2, $sformatf("grant ahead of NACK: reason %0d", result.reason));
+        index = retry_log_source.size();
+        while (index > 0 && retry_log_seq[index - 1] != seq) index--;
+        if (index == 0) index = retry_log_source.size();
+        expect_retry(index, 4, seq, 1, 80, "grant for a request NACKed around the free");
+        if (index < retry_log_edge.size())
+          $display("%0d free offset %0d: retry grant at %0d, NACK word at %0d", cycle, delta,
+                   retry_log_edge[index], result.accept + result.latency);
+        retry_and_admit(index, 0, "grant ahead of NACK");
+      end
+      wait_idle();
+    end
+    reg_write(int'(REG_QUOTA), int'(QUOTA_RESET));
+    restore_defaults();
+    free_all();
+    check_state("findings end");
+  endtask
+
   function automatic int unmapped_address(int index);
     case (index)
       0       : return 12'h0b8;
@@ -2524,7 +2969,8 @@ module rbm_tb;
       for (int c = 0; c < CLASSES; c++)
         reg_write(int'(REG_QUOTA) + 4 * c, ($urandom_range(3) == 0) ? $urandom_range(5, 60) : int'(QUOTA_RESET));
       reg_write(int'(REG_BANK_WM), $urandom_range(0, 40));
-      reg_write(int'(REG_POOL_WM), $urandom_range(0, 1) ? $urandom_range(0, 2000) : 0);
+      // a watermark close to the pool keeps admissions and retry grants racing for the last slots
+      reg_write(int'(REG_POOL_WM), $urandom_range(0, 1) ? POOL_SLOTS - $urandom_range(40, 300) : $urandom_range(0, 2000));
       reg_write(int'(REG_RETRY_TIMEOUT), $urandom_range(20, 300));
       wait_cycles(FRONTIER_LAG + 4);
       auto_retry_delay   = $urandom_range(0, 1) ? 0 : $urandom_range(0, 200);
@@ -2543,6 +2989,8 @@ module rbm_tb;
       $display("%0d random phase %0d: request rate %0d, free rate %0d, sources %0d, retry delay %0d", cycle,
                phase, gen_request_rate, gen_free_rate, gen_source_count, auto_retry_delay);
       wait_cycles(700);
+      // a host slower than the timeout never gets its retried request in, so drain with prompt answers
+      auto_retry_delay   = 0;
       gen_requests       = 0;
       gen_frees          = 0;
       gen_bad_rate       = 0;
@@ -2571,6 +3019,32 @@ module rbm_tb;
   endtask
 
 
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  // Each test is a process of its own, which keeps the compiled bench small
+  bit test_go   = 0;
+  bit test_done = 0;
+
+  initial begin wait (test_go); if (test_name == "workload")  begin test_workload();  test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "conflict")  begin test_conflict();  test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "nack")      begin test_nack();      test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "review")    begin test_review();    test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "storm")     begin test_storm();     test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "errors")    begin test_errors();    test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "resets")    begin test_resets();    test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "registers") begin test_registers(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "random")    begin test_random();    test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "findings")  begin test_findings();  test_done = 1; end end
+
+  initial begin
+    wait (test_go);
+    if (!(test_name inside {"workload", "conflict", "nack", "review", "storm", "errors", "resets", "registers", "random", "findings"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_done = 1;
+    end
+  end
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -2579,22 +3053,14 @@ module rbm_tb;
     watchdog_cycles = 60000;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     start_up();
-    case (test_name)
-      "workload"  : test_workload();
-      "conflict"  : test_conflict();
-      "nack"      : test_nack();
-      "review"    : test_review();
-      "storm"     : test_storm();
-      "errors"    : test_errors();
-      "resets"    : test_resets();
-      "registers" : test_registers();
-      "random"    : test_random();
-      default     : fail($sformatf("unknown test %s", test_name));
-    endcase
+    test_go = 1;
+    wait (test_done);
     $display("grant latency max %0d cycles over %0d requests, %0d granted, %0d frees, %0d records, %0d retry grants",
              latency_max, requests_total, grants_total, frees_total, records_total, retry_grants_seen);
     $display("NACKs by reason: flagged %0d, quota %0d, pool %0d, no bank %0d",
              nacks_total[1], nacks_total[2], nacks_total[3], nacks_total[4]);
+    $display("retried requests: %0d admitted, %0d without a bank, %0d after an expiry in their window; %0d stale grants taken",
+             model.retried_admitted, model.retried_no_bank, model.retried_expired_in_window, model.stale_takes);
     $display("%0d checks, %0d failures, %0d cycles", checks, failures, cycle);
     $finish;
   end

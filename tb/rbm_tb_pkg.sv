@@ -1,5 +1,5 @@
 // ============================================================================
-// rbm_tb_pkg.sv : testbench controls shared with the SRAM model
+// rbm_tb_pkg.sv : testbench controls read by the SRAM model
 // ============================================================================
 
 package rbm_tb_pkg;
