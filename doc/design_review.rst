@@ -200,7 +200,9 @@ latency bound.
      - The issue is tested on the registered counts, and decide counts every
        issue of its own and the previous cycle against the pool and the
        head's class, so the issue wins the last slot.
-     - pipeline model, not yet run
+     - pipeline model, ``findings`` (issue against sustained ordinary
+       traffic; issue and an ordinary admission racing for the last class
+       place)
    * - P2
      - Source 7's retried request on lane 0 was admitted beside a new request
        of source 7 on lane 1. Lane 1 still saw the pending bit and got NACK
@@ -210,7 +212,8 @@ latency bound.
      - A retried admission in the previous decide cycle, or on lane 0 of the
        same cycle, clears the pending bit seen by a later request of the
        source.
-     - pipeline model, not yet run
+     - pipeline model, ``findings`` (retried admission on lane 0 and lane 1,
+       and back to back)
    * - P3
      - A retried request sent twice back to back found no bank the first
        time, which freed its entry. The second copy used the match made in
@@ -221,7 +224,8 @@ latency bound.
        and lane 0 has not used it. Otherwise the request is decided as one of
        a flagged source.
      - pipeline model, ``nack`` (retried request swept across its expiry
-       cycle). Duplicate retried requests are not yet run.
+       cycle), ``findings`` (duplicate retried request back to back; lookup
+       in the expiry cycle at timeout 1)
    * - P4
      - One source on both lanes without a bank. Lane 0 was listed with count
        1, and lane 1's reason 1 increment went to the source's old place and
@@ -230,8 +234,9 @@ latency bound.
      - Every count update of a cycle goes where the source's record is at the
        end of that cycle.
      - pipeline model, ``review`` (one source back to back and on both lanes
-       at its quota, count 2). Updates in the issue or expiry cycle are not
-       yet run.
+       at its quota, count 2), ``findings`` (both lanes at the watermark,
+       count 2, NACK order within a cycle). Updates in the issue or expiry
+       cycle are not yet run.
    * - M1
      - A source resent its NACKed request on its own timeout and was granted
        while its retry grant was still on the way, and then received a retry
@@ -239,14 +244,15 @@ latency bound.
      - medium
      - Such a retry grant is stale. The source drops it, and the block has
        already freed the entry and returned its reservation.
-     - message model, not yet run
+     - message model, ``findings`` (stale grant after an expiry; request
+       answered before its grant is taken)
    * - M2
      - A sender that expects the NACK before the retry grant saw the grant
        first, because the issue followed the decide that listed the source.
      - low
      - The order of a NACK and its retry grant is free, and a grant may be
        taken up to two cycles before the NACK word is sampled.
-     - message model, not yet run
+     - message model, ``findings`` (a free lands around the decide cycle)
    * - M6
      - With the pool watermark in force at the pool size, no ordinary request
        was admitted and no retry grant was ever issued, so every flagged
@@ -255,5 +261,6 @@ latency bound.
      - Retry liveness is stated to hold only while the pool watermark in
        force is below 3,072. Larger values are legal, and lowering them
        releases the list in NACK order.
-     - message model, ``registers`` (reason 3 with ``BANK_WM`` at 1,000). The
-       silent list and its release are not yet run.
+     - message model, ``registers`` (reason 3 with ``BANK_WM`` at 1,000),
+       ``findings`` (watermark above the pool stops every grant until it is
+       lowered)
