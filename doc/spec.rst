@@ -263,13 +263,15 @@ Specification, section 4.2.
    * - 2
      - decide
      - top, centre
-     - admit or NACK, bank choice, counters, list and table updates,
-       ``pop_valid`` and ``pop_header`` registered
+     - admit or NACK, bank choice, counters and retry grant table updates,
+       ``pop_valid``, ``pop_header`` and the outcomes for the list registered
    * - 3
      - pop
      - bank
      - head popped with push bypass, owned bit set, slot registered on
-       ``pop_slot`` (the descriptor is written two cycles later, section 6.2)
+       ``pop_slot`` (the descriptor is written two cycles later, section 6.2).
+       In the top, the update stage writes the decide outcomes into the
+       NACK-order list, the NACK counts and the write queue (section 5.1)
    * - 4
      - return
      - top
@@ -282,8 +284,10 @@ Specification, section 4.2.
 
 A NACKed request passes cycles 3 and 4 in delay registers, so every request
 takes the same time. The pending-bit writes made in decide are applied to the
-vector at edge n + 3, and lookup forwards them until then. The latency bound of
-section 2.4 leaves two stages spare.
+vector at edge n + 3, and lookup forwards them until then. The list and count
+updates of a request are made in cycle 3, one cycle after its decide, so that
+they do not lengthen the decide cycle. The latency bound of section 2.4 leaves
+two stages spare.
 
 4.2 Lookup
 ----------
@@ -297,6 +301,9 @@ the end of the lookup cycle and for entries freed in it. Lookup also measures
 the room of the request's class (``quota[c] - in_use[c] - reserved_class[c]``)
 and of the pool (``pool_free - reserved_total - pool_wm``) from the counters,
 and it compares each source with the sources of the requests then in decide.
+It also takes the class of the matched entry, which decide charges to a
+retried request, and compares the request's class with the class that the
+list front will have in the decide cycle, for the count of a retry issue.
 Everything is registered for decide.
 
 The values in force of the quotas and watermarks are registered one cycle
@@ -307,8 +314,9 @@ them, so a new value acts on requests that enter lookup after that edge.
 ----------
 
 The decide stage owns every admission state: the NACK-pending vector, the class
-in-use counts and class reservations, the pool count and reservations, the
-retry grant table and the NACK-order list. The values that lookup read are one
+in-use counts and class reservations, the pool count and reservations and the
+retry grant table. The NACK-order list and the NACK counts follow it one cycle
+later, in the update stage (section 5.1). The values that lookup read are one
 cycle old. Decide corrects them by its own decisions of the previous cycle, and
 it corrects lane 1 by lane 0's decision in the same cycle, so the two requests
 are decided as if in sequence, lane 0 first (section 4.4). Each request is
@@ -342,10 +350,11 @@ decided by the first of these rules that applies.
    bit and appends it to the NACK-order list tail with its sequence number,
    class and a count of 1.
 
-Every admission decrements ``pool_free`` in decide. A retry issue made in the
-decide cycle, or in the cycle before, counts against the pool and against the
-issued head's class as if already reserved, so the issue wins the last slot
-above the watermark or the quota (section 5.3). ``quota[c]``, ``pool_wm`` and
+Every admission decrements ``pool_free`` in decide. The retry issue of the
+decide cycle, which is held in a flip-flop (section 5.3), and the issue of the
+cycle before count against the pool and against the issued head's class as if
+already reserved, so the issue wins the last slot above the watermark or the
+quota. ``quota[c]``, ``pool_wm`` and
 the bank watermark are the values in force.
 
 For example, source 37 sends sequence numbers 500 and 501 in back-to-back
@@ -374,7 +383,8 @@ this table.
        outcome (a new NACK sets the bit, a retried admission clears it).
    * - Retry match
      - Lookup adds the entry filled at the end of its cycle and removes
-       entries freed in it. Lane 1 loses an entry that lane 0 matched.
+       entries freed in it. Every entry that decide acts on as matched is
+       freed in that cycle. Lane 1 loses an entry that lane 0 matched.
        Decide drops a match whose entry was freed after lookup (rule 1).
    * - Class and pool room
      - Lookup's value plus the registered change of the previous decide
@@ -382,16 +392,24 @@ this table.
        counts lane 0's ordinary admission, the class reservation released by a
        retried lane 0 without a bank, and lane 0's effect on the pool.
    * - Room of the list head for an issue
-     - Measured one cycle ahead for the registered head class, plus the
-       registered class change, so the head must have been unchanged for two
-       cycles before it is issued.
+     - The issue is loaded at the end of the cycle before its own, from the
+       room as it will stand at the start of its cycle: the head class's room
+       measured one cycle ahead for the registered head class, plus the
+       registered class change and the change of the loading cycle. The head
+       must therefore have been unchanged for two cycles before it is issued.
+   * - NACK-order list
+     - The appends of a decide cycle join the list in the update stage of
+       the next cycle. Until then the issue and lookup see the list without
+       them, which only delays the issue.
    * - NACK count
-     - Every count increment of a cycle goes where the source's record is at
-       the end of that cycle: a table entry (including one filled in the
-       cycle), the list head, tail or the head being fetched, an entry
-       re-listed in the cycle, lane 0's new record (for lane 1), the link
-       write of a tail overtaken in the cycle, or otherwise a count update in
-       the write queue.
+     - Every count increment of a decide cycle is applied in the update
+       stage of the next cycle, where the source's record is at the end of
+       that cycle: a table entry (including one filled in the cycle), the
+       list head, tail or the head being fetched, an entry re-listed in the
+       decide cycle by an expiry or by the other lane's retried request
+       without a bank, lane 0's new record (for lane 1), the link write of a
+       tail overtaken in the cycle, or otherwise a count update in the write
+       queue.
    * - Retry macros
      - A count update folds into a read-modify-write of the same source
        already in flight. A head fetch takes over the queued updates of its
@@ -448,11 +466,23 @@ order expiry re-list, lane 0, lane 1. Every source is listed at most once,
 because only an unflagged source is appended and an expired one is returned to
 the tail after it has left the list.
 
+The list is written in an update stage, one cycle after decide. Decide
+registers each lane's outcome (a NACK that lists the source, a reason 1 NACK, a
+retried request without a bank), the lane's source, sequence number and class,
+its retry grant matches and the expiry of the cycle. From these flip-flops the
+update stage appends the records, adds the NACK counts and pushes the list
+writes into the write queue, together with the list's own pop and fetch of that
+cycle. An entry freed in decide keeps its fields in flip-flops until a refill
+loads them at the end of the update cycle, so the update stage reads the record
+of an expired entry, or of a retried request without a bank, from the table.
+A NACK-count increment for an entry freed in decide goes to the record that
+left it, because the entry may be refilled in the update cycle.
+
 5.2 Write Queue and Back-Pressure
 ---------------------------------
 
-A decide cycle makes at most one list update per lane (an append or a count
-increment). The updates enter a write queue in front of the retry macros,
+Every request makes at most one list update (an append or a count increment),
+in its update cycle. The updates enter a write queue in front of the retry macros,
 which performs one read-modify-write at a time. An expiry link write has its
 own register, which takes the macro port ahead of the queue. The figures of
 the queue are given in this table.
@@ -464,7 +494,7 @@ the queue are given in this table.
    * - Figure
      - Value
    * - Queue entries (live, kind, source, 51-bit word), kept in order
-     - 12
+     - 14
    * - Pushes and pops per cycle
      - 2 and 1
    * - Macro accesses per cycle, over all four retry macros
@@ -473,13 +503,13 @@ the queue are given in this table.
      - 1, about 4 cycles each
 
 ``req*_ready`` is one flip-flop value for both lanes. Every accepted request
-makes at most one queue push, in its decide cycle. The committed count is the
-queued updates plus the requests in lookup and in decide, plus 2 while
-``req*_ready`` is 1. ``req*_ready`` is 1 after the next edge when
-the core is up and the committed count plus 2 is at most 12. The queue can
+makes at most one queue push, in its update cycle. The committed count is the
+queued updates plus the requests in lookup, in decide and in the update stage,
+plus 2 while ``req*_ready`` is 1. ``req*_ready`` is 1 after the next edge when
+the core is up and the committed count plus 2 is at most 14. The queue can
 therefore never overflow (asserted), and an accepted request never stalls, so
 the latency stays fixed and the request lanes need no skid buffer. At full rate
-the committed count is the queue plus 6, so ``req*_ready`` stays at 1 while at
+the committed count is the queue plus 8, so ``req*_ready`` stays at 1 while at
 most 4 updates are queued.
 
 Count updates of distinct sources on one macro drain at about one per 4 cycles
@@ -506,12 +536,16 @@ which the head is ready and one slot and one class place are free above the
 limits therefore issues the grant, whatever ordinary traffic does, and the
 list cannot be starved.
 
-An issue decided in cycle c takes its reservation (``reserved_total`` + 1 and
-``reserved_class[c]`` + 1) at the edge that ends cycle c. The list pop, the
-table fill and the retry output register follow at the next edge, where
-``retry_valid`` rises. Slots that return while ``retry_ready`` is low, or two
-in one cycle, are never lost to the list. The issue rates are given in this
-table.
+The issue of cycle c is a flip-flop loaded at the edge that ends cycle c - 1.
+Its conditions are evaluated there on the state that this edge loads: the list
+front, the table and the retry output register after that edge, and the room
+of the pool and of the head's class after the admissions, releases and expiry
+of cycle c - 1. The lanes of cycle c count the issue from the flip-flop. It
+takes its reservation (``reserved_total`` + 1 and ``reserved_class[c]`` + 1) at
+the edge that ends cycle c. The list pop, the table fill and the retry output
+register follow at the next edge, where ``retry_valid`` rises. Slots that
+return while ``retry_ready`` is low, or two in one cycle, are never lost to the
+list. The issue rates are given in this table.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +554,7 @@ table.
    * - Case
      - Cycles per retry grant
    * - next head already in flip-flops (best case)
-     - 3
+     - 4
    * - next head forwarded from the write queue
      - about 5
    * - next head read from a retry macro
@@ -541,20 +575,23 @@ section 5.3.
 --------------------------------
 
 The retry grant table holds each outstanding retry grant in flip-flops. Its 16
-entries hold a valid bit, an armed bit, two due bits, the source (10 bits),
+entries hold a valid bit, an armed bit, a due bit, the source (10 bits),
 sequence number (26), NACK count (12), class (3) and a 16-bit deadline. The
 identity fields and the deadline sit behind clock gates. The retry grant
-carries the count as it stood at the start of its issue cycle. A reason 1 NACK
-decided in the issue cycle, or later while the entry is outstanding,
-increments the entry's count, which shows only in a later grant after an
-expiry.
+carries the count of the reason 1 NACKs decided before its issue cycle. A
+reason 1 NACK decided in the issue cycle, or later while the entry is
+outstanding, increments the entry's count, which shows only in a later grant
+after an expiry.
 
 An entry is armed at the edge at which the host takes its ``retry_data``, and
 its deadline is then set to the free-running cycle count plus
 ``RETRY_TIMEOUT`` in force. An armed entry falls due when the count reaches the
 deadline and expires at the next edge (take edge plus ``RETRY_TIMEOUT`` plus
-1), or later when several entries fall due together or the expiry link register
-is busy. Only armed entries expire. An entry that is matched and freed before
+1), or later when several entries fall due together, when a request matches
+the lowest due entry in that cycle, or while the expiry link register is busy
+or being loaded. The lowest due entry is picked one cycle ahead from the due
+bits, and its record joins the list in the update stage, which may need the
+link register. Only armed entries expire. An entry that is matched and freed before
 its grant is taken leaves that grant to go out later unarmed. It is then a
 stale grant, which the source drops (Ceyhan-RBM Interface Specification,
 section 5.4).
@@ -1523,11 +1560,17 @@ them as a sender:
 The pipeline model leaves out the pop, return and grant stages, the bank free
 lists (four bank cases stand for the ``avail`` and ``above_wm`` flags), the
 back-pressure of the write queue, timer values, a second table entry, a second
-release in one cycle, sources that send in two classes and register writes. It
-keeps the NACK-order list and the per-source records as if every update were
-written at the end of its cycle. The RTL keeps them in the retry macros behind
-the write queue, and the model rests on this rule, which it does not check: a
-record or link written in cycle t is seen by an issue or decide in cycle t + 1
+release in one cycle, sources that send in two classes, register writes and
+the two cycles for which the RTL holds a new list front before it issues it.
+Like the update stage, it lets the sources appended in a decide cycle join the
+list tail at the end of the next cycle, after that cycle's issue. It adds NACK
+counts at once to the record wherever it stands, while the RTL adds them one
+cycle later where the record then stands. Both give the same counts, because
+an issue carries the counts of the NACKs decided before its cycle and a record
+that leaves the table takes the increments of its cycle with it. The RTL keeps
+the list in the retry macros behind the write queue, and the model rests on
+this rule, which it does not check: a record or link written in the update
+stage of cycle t is seen by the update stage and the issue of cycle t + 1
 (write queue forwarding), a pop leaves the head not ready for at most one
 cycle, and the tail record stays in flip-flops until its link is known.
 

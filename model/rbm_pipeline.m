@@ -6,13 +6,23 @@
 -- they arrive and decided in the next, and a grant word counts as sent when it
 -- is decided, because the pop, return and grant stages only delay it.
 --
+-- The list is updated one cycle after decide, as in the RTL's update stage: the
+-- sources that a cycle appends wait in a register and join the list tail at
+-- the end of the next cycle, after that cycle's issue. NACK counts are added
+-- at once, to the record wherever it stands. The RTL adds them one cycle later
+-- where the record then stands, which gives the same counts, because no
+-- record is read in between: an issue carries the count from before its own
+-- cycle, and an entry that expires or returns for want of a bank takes the
+-- increments of its cycle with it.
+--
 -- Left out: those three stages, the bank free lists (four bank cases stand for
 -- the avail and above_wm flags), the back-pressure of the table update queue,
--- the list memory and its write queue (an update counts as visible to the next
--- cycle's issue, which the RTL must provide by forwarding), timer values (a
--- taken entry may expire in any cycle), a second table entry, a second release
--- in one cycle, requests of one source in two classes (each source sends in its
--- own class) and register writes.
+-- the list memory and its write queue (a record or link written in the update
+-- stage counts as visible to the next cycle, which the RTL provides by
+-- forwarding), the two cycles that the RTL holds a new list front before it
+-- issues it, timer values (a taken entry may expire in any cycle), a second
+-- table entry, a second release in one cycle, requests of one source in two
+-- classes (each source sends in its own class) and register writes.
 
 -- ============================================================================
 -- Sizes
@@ -109,6 +119,8 @@ var
   table           : array [Entry] of TableEntry;
   list            : array [Position] of Source;
   list_length     : Length;
+  waiting         : array [Position] of Source;
+  waiting_length  : Length;
   records         : array [Source] of ListRecord;
   head_wait       : boolean;
   retry_valid     : boolean;
@@ -152,6 +164,24 @@ begin
     end;
   end;
   return n;
+end;
+
+function times_waiting(s: Source): Length;
+var n: Length;
+begin
+  n := 0;
+  for i: Position do
+    if i < waiting_length then
+      if waiting[i] = s then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- the record of a listed source, in the list or waiting to join it
+function has_record(s: Source): boolean;
+begin
+  return times_listed(s) + times_waiting(s) > 0;
 end;
 
 function entries_of_source(s: Source): 0..ENTRIES;
@@ -229,11 +259,12 @@ begin
   return s;
 end;
 
+-- An append of a decide cycle waits for the update stage of the next one.
 procedure append(s: Source; seq: Seq; count: Count; c: Class);
 begin
-  assert times_listed(s) = 0 & entries_of_source(s) = 0 "source listed twice";
-  list[list_length] := s;
-  list_length := list_length + 1;
+  assert !has_record(s) & entries_of_source(s) = 0 "source listed twice";
+  waiting[waiting_length] := s;
+  waiting_length := waiting_length + 1;
   records[s].seq := seq;
   records[s].count := count;
   records[s].class := c;
@@ -263,7 +294,7 @@ procedure count_nack(s: Source);
 var found: boolean;
 begin
   found := false;
-  if times_listed(s) > 0 then
+  if has_record(s) then
     records[s].count := saturate(records[s].count);
     found := true;
   end;
@@ -326,6 +357,8 @@ begin
   end;
   undefine list;
   list_length := 0;
+  undefine waiting;
+  waiting_length := 0;
   undefine records;
   head_wait := false;
   retry_valid := false;
@@ -624,7 +657,7 @@ ruleset in0: Input; in1: Input do
     -- ------------------------------------------------------------------------
     for x: Lane do
       if look[x].valid then
-        was_listed[x] := times_listed(look[x].source) > 0;
+        was_listed[x] := has_record(look[x].source);
       else
         undefine was_listed[x];
       end;
@@ -661,6 +694,17 @@ ruleset in0: Input; in1: Input do
     else
       head_wait := false;
     end;
+
+    -- the appends of the last cycle join the tail, in their order
+    cover "issue while an append waits" issuing & waiting_length > 0;
+    for i: Position do
+      if i < waiting_length then
+        list[list_length] := waiting[i];
+        list_length := list_length + 1;
+      end;
+    end;
+    undefine waiting;
+    waiting_length := 0;
 
     -- a matched entry never expires in that cycle
     if expire then
@@ -705,7 +749,7 @@ ruleset in0: Input; in1: Input do
           case NACK_FLAGGED:
             assert flagged[s] "NACK reason 1 for a source that is not flagged";
             -- the fault switch writes the count where the source was at lookup
-            if COUNT_FOLLOWS = 1 | was_listed[x] = (times_listed(s) > 0) then
+            if COUNT_FOLLOWS = 1 | was_listed[x] = has_record(s) then
               count_nack(s);
             end;
             nack_count[s] := saturate(nack_count[s]);
@@ -791,14 +835,14 @@ end;
 
 ruleset s: Source do
   invariant "source listed at most once"
-    times_listed(s) <= 1;
+    times_listed(s) + times_waiting(s) <= 1;
 
   invariant "flagged source is listed or in the table, never both"
-    flagged[s] = (times_listed(s) + entries_of_source(s) = 1);
+    flagged[s] = (times_listed(s) + times_waiting(s) + entries_of_source(s) = 1);
 
   invariant "count follows the source"
     !flagged[s] |
-    (times_listed(s) = 1 & records[s].count = nack_count[s]) |
+    (has_record(s) & records[s].count = nack_count[s]) |
     (exists e: Entry do table[e].state != ENTRY_EMPTY & table[e].source = s &
        table[e].count = nack_count[s] end);
 end;

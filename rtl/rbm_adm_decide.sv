@@ -17,6 +17,7 @@ module rbm_adm_decide
   input  logic [1:0]                       look_pending,
   input  logic [1:0][1:0]                  look_same_previous,
   input  logic                             look_same_lane0,
+  input  logic [1:0]                       look_front_class,
   input  logic [1:0][ROOM_W-1:0]           look_class_room,
   input  logic [1:0][CLASS_W-1:0]          next_class,
   input  logic [ROOM_W-1:0]                look_pool_room,
@@ -28,11 +29,9 @@ module rbm_adm_decide
   input  logic [CLASS_W-1:0]               front_class,
   input  logic                             expire,
   input  logic [CLASS_W-1:0]               expire_class,
-  input  logic                             front_changed,
-  output logic                             issue_room_ok,
+  output logic                             issue_room_next,
 
   // lane outcomes, this cycle
-  output logic [1:0]                       admit_retried,
   output logic [1:0]                       no_bank,
   output logic [1:0]                       nack_new,
   output logic [1:0]                       nack_flagged,
@@ -64,6 +63,7 @@ module rbm_adm_decide
   // status and events
   output logic                             live,
   output logic [1:0]                       decide_count,
+  output logic [1:0]                       update_count,
   output logic [POOL_W-1:0]                pool_free,
   output logic [CLASSES-1:0][COUNT_W-1:0]  in_use,
   output logic [CLASSES-1:0][4:0]          class_reserved,
@@ -134,6 +134,7 @@ module rbm_adm_decide
   end
 
   assign decide_count = 2'(look_valid[0]) + 2'(look_valid[1]);
+  assign update_count = 2'(decide_valid[0]) + 2'(decide_valid[1]);
 
   // --------------------------------------------------------------------------
   // Headroom of the lanes
@@ -195,9 +196,10 @@ module rbm_adm_decide
   // --------------------------------------------------------------------------
   // Lane decisions
   // --------------------------------------------------------------------------
-  // Lane 0 first, lane 1 corrected by lane 0. A retry issue decided in this
-  // cycle is counted by both lanes as already reserved, so it wins the last
-  // slot; an expiry of this cycle frees its place only for the next cycle.
+  // Lane 0 first, lane 1 corrected by lane 0. The retry issue of this cycle,
+  // which comes from a flop, is counted by both lanes as already reserved, so
+  // it wins the last slot; an expiry of this cycle frees its place only for
+  // the next cycle.
   // Lane 1 is worked out for both outcomes of lane 0's ordinary admission,
   // the latest signal of lane 0, and the right one is taken.
   typedef struct packed {
@@ -210,6 +212,7 @@ module rbm_adm_decide
   } lane1_t;
 
   logic [1:0]       admit_ordinary;
+  logic [1:0]       admit_retried;
   logic [1:0]       is_retried;
   logic [1:0]       is_flagged;
   logic [1:0]       is_ordinary;
@@ -238,7 +241,7 @@ module rbm_adm_decide
     result.ordinary = look_valid[1] & !retried[1] & !result.flagged;
 
     threshold = 3'd2;
-    if (issue && (front_class == class_of[1])) begin
+    if (issue && look_front_class[1]) begin
       threshold = threshold + 3'd1;
     end
     if (admitted0 && (class_of[0] == class_of[1])) begin
@@ -271,7 +274,7 @@ module rbm_adm_decide
     ordinary_bank0    = is_retried[1] ? ordinary_after_first : ordinary_alone;
     is_flagged[0]     = look_valid[0] & !retried[0] & pending_base[0];
     is_ordinary[0]    = look_valid[0] & !retried[0] & !pending_base[0];
-    quota_ok[0]       = (issue && (front_class == class_of[0])) ? class_room_ge[0][3] :
+    quota_ok[0]       = (issue && look_front_class[0]) ? class_room_ge[0][3] :
                                                                   class_room_ge[0][2];
     pool_ok[0]        = issue ? pool_room_ge[3] : pool_room_ge[2];
     admit_ordinary[0] = is_ordinary[0] & quota_ok[0] & pool_ok[0] & (ordinary_bank0 != '0);
@@ -303,58 +306,6 @@ module rbm_adm_decide
         reason[x] = NACK_POOL;
       end
     end
-  end
-
-  // --------------------------------------------------------------------------
-  // Room for a retry issue
-  // --------------------------------------------------------------------------
-  // The issue is tested on the registered counts alone, and the lanes count
-  // it, so it cannot be starved by ordinary traffic. The front's room is
-  // measured one cycle ahead for the front class registered one cycle
-  // earlier, as lookup does for the lanes, and corrected by the change of
-  // that cycle; the front must therefore have stayed for two cycles.
-  logic [14:0]        front_room_now;
-  logic [ROOM_W-1:0]  front_room_q;
-  logic [CLASS_W-1:0] front_class_q;
-  logic [CLASS_W-1:0] front_class_qq;
-  logic               front_stable;
-  logic               front_stable_q;
-  logic [ROOM_W:0]    front_room;
-  logic               front_room_ok;
-
-  function automatic logic [ROOM_W-1:0] clamp(input logic [14:0] room);
-    logic [ROOM_W-1:0] result;
-    if (!room[14] && (room[13:ROOM_W-1] != '0)) begin
-      result = {1'b0, {(ROOM_W - 1){1'b1}}};
-    end else if (room[14] && (room[13:ROOM_W-1] != '1)) begin
-      result = {1'b1, {(ROOM_W - 1){1'b0}}};
-    end else begin
-      result = room[ROOM_W-1:0];
-    end
-    return result;
-  endfunction
-
-  assign front_room_now = 15'(quota[front_class_q]) - 15'(in_use[front_class_q]) -
-                          15'(class_reserved[front_class_q]);
-  assign front_room     = {front_room_q[ROOM_W-1], front_room_q} +
-                          (ROOM_W + 1)'($signed(class_change[front_class_qq]));
-  assign front_room_ok  = !front_room[ROOM_W] & (front_room[ROOM_W-1:0] != '0);
-  assign issue_room_ok  = front_stable & front_stable_q & front_room_ok & pool_room_ge[2];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      front_stable   <= 1'b0;
-      front_stable_q <= 1'b0;
-    end else begin
-      front_stable   <= !front_changed;
-      front_stable_q <= front_stable;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    front_room_q   <= clamp(front_room_now);
-    front_class_q  <= front_class;
-    front_class_qq <= front_class_q;
   end
 
   // --------------------------------------------------------------------------
@@ -411,6 +362,16 @@ module rbm_adm_decide
     end
   end
 
+  // Lane 0 can pop only its candidate bank, so a popped bank other than that
+  // one is lane 1's. When lane 1 pops lane 0's candidate, lane 0 was not
+  // admitted. The bank select therefore comes from the flags alone, and lane
+  // 0's admission steers one shared header mux.
+  logic [BANKS-1:0]    candidate0;
+  logic [HEADER_W-1:0] lane_descriptor;
+
+  assign candidate0      = retried_bank0 | (is_retried[0] ? '0 : ordinary_bank0);
+  assign lane_descriptor = (admit_ordinary[0] | admit_retried[0]) ? descriptor[0] : descriptor[1];
+
   for (genvar b = 0; b < BANKS; b++) begin : g_pop_header
     logic                header_clk;
     logic [HEADER_W-1:0] header_q;
@@ -423,7 +384,7 @@ module rbm_adm_decide
     );
 
     always_ff @(posedge header_clk) begin
-      header_q <= admitted1[b] ? descriptor[1] : descriptor[0];
+      header_q <= candidate0[b] ? lane_descriptor : descriptor[1];
     end
 
     assign pop_header[b] = header_q;
@@ -486,16 +447,10 @@ module rbm_adm_decide
   logic [POOL_W-1:0] pool_minus2;
   logic [3:0]        pool_change_next;
 
+  // A retried request releases its reservation whether it is admitted or
+  // finds no bank.
   assign admitted        = admit_ordinary | admit_retried;
-
-  // A retried request is charged to the class held in its entry, whatever
-  // its header says, and its descriptor carries that class so that its free
-  // returns the same count.
-  logic [1:0][CLASS_W-1:0] charged_class;
-
-  assign charged_class[0] = admit_retried[0] ? retried_class[0] : class_of[0];
-  assign charged_class[1] = admit_retried[1] ? retried_class[1] : class_of[1];
-  assign unreserving     = admit_retried | no_bank;
+  assign unreserving     = is_retried;
   assign admit_total     = 2'(admitted[0]) + 2'(admitted[1]);
   assign ordinary_total  = 2'(admit_ordinary[0]) + 2'(admit_ordinary[1]);
   assign release_total   = 2'(release_valid[0]) + 2'(release_valid[1]);
@@ -531,8 +486,22 @@ module rbm_adm_decide
     end
   end
 
+  // A retried request is charged to the class held in its entry, whatever
+  // its header says, and its descriptor carries that class so that its free
+  // returns the same count. The class compares come from lookup registers,
+  // so an admission only gates them.
+  function automatic logic [1:0] taken_of(input logic [CLASS_W-1:0] class_number);
+    logic [1:0] take;
+    for (int x = 0; x < 2; x++) begin
+      take[x] = (admit_retried[x] & (retried_class[x] == class_number)) |
+                (admit_ordinary[x] & (class_of[x] == class_number));
+    end
+    return 2'(take[0]) + 2'(take[1]);
+  endfunction
+
+  logic [CLASSES-1:0][3:0] change_base;
+
   for (genvar c = 0; c < CLASSES; c++) begin : g_class_count
-    logic [1:0]         take_lane;
     logic [1:0]         return_lane;
     logic [1:0]         unreserve_lane;
     logic [1:0]         taken;
@@ -545,12 +514,11 @@ module rbm_adm_decide
     logic [COUNT_W-1:0] in_use_plus2;
 
     for (genvar x = 0; x < 2; x++) begin : g_lane
-      assign take_lane[x]      = admitted[x] & (charged_class[x] == CLASS_W'(c));
       assign return_lane[x]    = release_valid[x] & (release_class[x] == CLASS_W'(c));
       assign unreserve_lane[x] = unreserving[x] & (retried_class[x] == CLASS_W'(c));
     end
 
-    assign taken           = 2'(take_lane[0]) + 2'(take_lane[1]);
+    assign taken           = taken_of(CLASS_W'(c));
     assign returned        = 2'(return_lane[0]) + 2'(return_lane[1]);
     assign unreserved      = 2'(unreserve_lane[0]) + 2'(unreserve_lane[1]);
     assign reserving       = issue & (front_class == CLASS_W'(c));
@@ -558,7 +526,8 @@ module rbm_adm_decide
     assign in_use_returned = in_use[c] - COUNT_W'(returned);
     assign in_use_plus1    = in_use_returned + COUNT_W'(1);
     assign in_use_plus2    = in_use_returned + COUNT_W'(2);
-    assign class_change_next[c] = 4'(returned) + 4'(expiring) + 4'(unreserved) - 4'(taken) - 4'(reserving);
+    assign change_base[c]  = 4'(returned) + 4'(expiring) + 4'(unreserved) - 4'(reserving);
+    assign class_change_next[c] = change_base[c] - 4'(taken);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -574,14 +543,115 @@ module rbm_adm_decide
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_change <= '0;
-    end else begin
-      lane_change[0] <= class_change_next[next_class[0]];
-      lane_change[1] <= class_change_next[next_class[1]];
+  // The change of the class that each lane's next request carries; the
+  // class select acts on the early terms, and the admissions come after it.
+  for (genvar x = 0; x < 2; x++) begin : g_lane_change
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_change[x] <= '0;
+      end else begin
+        lane_change[x] <= change_base[next_class[x]] - 4'(taken_of(next_class[x]));
+      end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Room for the next retry issue
+  // --------------------------------------------------------------------------
+  // The retry issue is a flop loaded at the end of this cycle, so the room of
+  // the list front's class and of the pool is reported as it will stand at
+  // the start of the next cycle: the room now plus the change of this cycle.
+  // The front's room now is measured one cycle ahead for the front class of
+  // the last cycle and corrected by that cycle's change, which holds because
+  // the issue also needs the front unchanged for two cycles. Flags of the
+  // room with the terms known early are formed first; the released
+  // reservations and expiry, then the admissions, only select among them.
+  logic [ROOM_W-1:0]  front_room_q;
+  logic [CLASS_W-1:0] front_class_q;
+  logic [ROOM_W:0]    front_room;
+  logic [ROOM_W+1:0]  front_base;
+  logic [ROOM_W+1:0]  pool_base;
+  logic [5:0]         front_at_least;
+  logic [5:0]         pool_at_least;
+  logic [1:0]         front_returned;
+  logic [1:0]         front_unreserved;
+  logic [1:0]         front_taken;
+  logic               front_expiring;
+  logic               front_reserving;
+
+  function automatic logic [ROOM_W-1:0] clamp(input logic [14:0] room);
+    logic [ROOM_W-1:0] result;
+    if (!room[14] && (room[13:ROOM_W-1] != '0)) begin
+      result = {1'b0, {(ROOM_W - 1){1'b1}}};
+    end else if (room[14] && (room[13:ROOM_W-1] != '1)) begin
+      result = {1'b1, {(ROOM_W - 1){1'b0}}};
+    end else begin
+      result = room[ROOM_W-1:0];
+    end
+    return result;
+  endfunction
+
+  // Room left after a change of gain - taken, gain 0 to 3 and taken 0 to 2,
+  // from flags "base >= j - 2", j = 0..5: it is positive when
+  // base >= 1 - gain + taken.
+  function automatic logic room_after(input logic [5:0] at_least,
+                                      input logic [1:0] gain,
+                                      input logic [1:0] taken);
+    logic [2:0] by_taken;
+    for (int t = 0; t < 3; t++) begin
+      case (gain)
+        2'd0    : by_taken[t] = at_least[3 + t];
+        2'd1    : by_taken[t] = at_least[2 + t];
+        2'd2    : by_taken[t] = at_least[1 + t];
+        default : by_taken[t] = at_least[t];
+      endcase
+    end
+    case (taken)
+      2'd0    : return by_taken[0];
+      2'd1    : return by_taken[1];
+      default : return by_taken[2];
+    endcase
+  endfunction
+
+  // Every class's room is formed in parallel, so the front's class selects
+  // only the result.
+  logic [CLASSES-1:0][ROOM_W-1:0] room_of_class;
+
+  for (genvar c = 0; c < CLASSES; c++) begin : g_room_of_class
+    assign room_of_class[c] = clamp(15'(quota[c]) - 15'(in_use[c]) - 15'(class_reserved[c]));
+  end
+
+  always_ff @(posedge clk) begin
+    front_room_q  <= room_of_class[front_class];
+    front_class_q <= front_class;
+  end
+
+  assign front_room = {front_room_q[ROOM_W-1], front_room_q} +
+                      (ROOM_W + 1)'($signed(class_change[front_class_q]));
+
+  for (genvar x = 0; x < 2; x++) begin : g_front_change
+    assign front_returned[x]   = release_valid[x] & (release_class[x] == front_class_q);
+    assign front_unreserved[x] = unreserving[x] & (retried_class[x] == front_class_q);
+    assign front_taken[x]      = (admit_retried[x] & (retried_class[x] == front_class_q)) |
+                                 (admit_ordinary[x] & (class_of[x] == front_class_q));
+  end
+
+  assign front_expiring  = expire & (expire_class == front_class_q);
+  assign front_reserving = issue & (front_class == front_class_q);
+  assign front_base      = (ROOM_W + 2)'($signed(front_room)) + (ROOM_W + 2)'(front_returned[0]) +
+                           (ROOM_W + 2)'(front_returned[1]) - (ROOM_W + 2)'(front_reserving);
+  assign pool_base       = (ROOM_W + 2)'($signed(pool_room)) + (ROOM_W + 2)'(release_total) -
+                           (ROOM_W + 2)'(issue);
+
+  for (genvar j = 0; j < 6; j++) begin : g_at_least
+    assign front_at_least[j] = $signed(front_base) >= $signed((ROOM_W + 2)'(j - 2));
+    assign pool_at_least[j]  = $signed(pool_base) >= $signed((ROOM_W + 2)'(j - 2));
+  end
+
+  assign issue_room_next = room_after(front_at_least,
+                                      2'(front_unreserved[0]) + 2'(front_unreserved[1]) + 2'(front_expiring),
+                                      2'(front_taken[0]) + 2'(front_taken[1])) &
+                           room_after(pool_at_least, reserve_release + 2'(expire), ordinary_total);
 
   // --------------------------------------------------------------------------
   // Rotation pointer
@@ -624,5 +694,12 @@ module rbm_adm_decide
       ev_nack_bank    <= 2'(bank_nack[0]) + 2'(bank_nack[1]);
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  header_lane_select : assert property (@(posedge clk) disable iff (!rst_n)
+                                        (((admitted0 & ~candidate0) == '0) &&
+                                         (((admitted1 & candidate0) == '0) || (admitted0 == '0))));
 
 endmodule

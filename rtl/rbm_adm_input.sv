@@ -18,6 +18,7 @@ module rbm_adm_input
   input  logic [HEADER_W-1:0]      req1_header,
   input  logic [4:0]               queue_used,
   input  logic [1:0]               decide_count,
+  input  logic [1:0]               update_count,
   output logic [1:0]               in_valid,
   output logic [1:0][HEADER_W-1:0] in_header
 );
@@ -49,14 +50,15 @@ module rbm_adm_input
   // --------------------------------------------------------------------------
   // Retry queue credit
   // --------------------------------------------------------------------------
-  // Every request can add one op to the retry queue in its decide cycle. The
-  // count covers ops queued, requests in decide and lookup, requests that the
-  // present ready may admit, and two more for the next ready value.
+  // Every request can add one op to the retry queue in its update cycle, the
+  // one after decide. The count covers ops queued, requests in the update
+  // stage, decide and lookup, requests that the present ready may admit, and
+  // two more for the next ready value.
   logic [5:0] committed;
   logic       ready_next;
 
   always_comb begin
-    committed = 6'(queue_used) + 6'(decide_count) + 6'(in_valid[0]) + 6'(in_valid[1]);
+    committed = 6'(queue_used) + 6'(update_count) + 6'(decide_count) + 6'(in_valid[0]) + 6'(in_valid[1]);
     if (ready0) begin
       committed = committed + 6'd2;
     end

@@ -19,6 +19,9 @@ module rbm_adm_lookup
   input  logic [RETRY_GRANTS-1:0]                grant_valid,
   input  logic [RETRY_GRANTS-1:0][SOURCE_W-1:0]  grant_source,
   input  logic [RETRY_GRANTS-1:0][SEQ_W-1:0]     grant_sequence,
+  input  logic [RETRY_GRANTS-1:0][CLASS_W-1:0]   grant_class,
+  input  logic [CLASS_W-1:0]                     front_class,
+  input  logic [CLASS_W-1:0]                     front_class_next,
   input  logic                                   front_valid,
   input  logic                                   front_is_tail,
   input  logic [SOURCE_W-1:0]                    head_source,
@@ -34,6 +37,8 @@ module rbm_adm_lookup
   output logic [1:0][RETRY_GRANTS-1:0]           look_match,
   output logic [1:0][RETRY_GRANTS-1:0]           look_source_hit,
   output logic [1:0]                             look_retried,
+  output logic [1:0][CLASS_W-1:0]                look_retried_class,
+  output logic [1:0]                             look_front_class,
   output logic [1:0][1:0]                        look_same_previous,
   output logic                                   look_same_lane0,
 
@@ -142,6 +147,30 @@ module rbm_adm_lookup
   assign retried_now[0] = matched[0];
   assign retried_now[1] = matched[1] & ((match_now[0] & match_now[1]) == '0);
 
+  // Class of the entry each lane matches, the one filled now included. It
+  // matters only for a request that decide takes as retried, so the entries
+  // freed now need not be removed.
+  logic [1:0][CLASS_W-1:0] retried_class_now;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      retried_class_now[x] = (pop & front_match[x]) ? front_class : '0;
+      for (int i = 0; i < RETRY_GRANTS; i++) begin
+        if (match[x][i]) begin
+          retried_class_now[x] = retried_class_now[x] | grant_class[i];
+        end
+      end
+    end
+  end
+
+  // Whether each lane's class is that of the list front in the decide cycle,
+  // for the lanes' count of a retry issue there.
+  logic [1:0] front_class_same;
+
+  for (genvar x = 0; x < 2; x++) begin : g_front_class
+    assign front_class_same[x] = in_header[x][HDR_CLASS_LSB +: CLASS_W] == front_class_next;
+  end
+
   // --------------------------------------------------------------------------
   // Headroom against the counts of this cycle
   // --------------------------------------------------------------------------
@@ -176,6 +205,8 @@ module rbm_adm_lookup
     look_match         <= match_now;
     look_source_hit    <= source_hit_now;
     look_retried       <= retried_now;
+    look_retried_class <= retried_class_now;
+    look_front_class   <= front_class_same;
     look_same_previous <= same_previous;
     look_same_lane0    <= same_lane0;
     look_class_room    <= class_room;

@@ -67,7 +67,7 @@ module rbm_admission
   output logic                               ev_retry_expired
 );
 
-  localparam int QUEUE_DEPTH = 12;
+  localparam int QUEUE_DEPTH = 14;
   localparam int ENTRY_W     = 51;
   localparam int ROOM_W      = 6;
 
@@ -78,6 +78,7 @@ module rbm_admission
   logic [1:0]                           in_valid;
   logic [1:0][HEADER_W-1:0]             in_header;
   logic [1:0]                           decide_count;
+  logic [1:0]                           update_count;
 
   logic [1:0][SOURCE_W-1:0]             read_source;
   logic [1:0]                           read_flag;
@@ -94,6 +95,8 @@ module rbm_admission
   logic [1:0][RETRY_GRANTS-1:0]         look_match;
   logic [1:0][RETRY_GRANTS-1:0]         look_source_hit;
   logic [1:0]                           look_retried;
+  logic [1:0][CLASS_W-1:0]              look_retried_class;
+  logic [1:0]                           look_front_class;
   logic                                 pop;
   logic [RETRY_GRANTS-1:0]              free_entry;
   logic [RETRY_GRANTS-1:0]              freed;
@@ -103,6 +106,7 @@ module rbm_admission
   logic [RETRY_GRANTS-1:0]              grant_valid;
   logic [RETRY_GRANTS-1:0][SOURCE_W-1:0] grant_source;
   logic [RETRY_GRANTS-1:0][SEQ_W-1:0]   grant_sequence;
+  logic [RETRY_GRANTS-1:0][CLASS_W-1:0] grant_class;
   logic                                 front_valid;
   logic                                 front_is_tail;
   logic [SOURCE_W-1:0]                  list_head_source;
@@ -111,18 +115,16 @@ module rbm_admission
   logic [SEQ_W-1:0]                     list_tail_sequence;
 
   logic [1:0]                           retried;
-  logic [1:0][CLASS_W-1:0]              retried_class;
   logic                                 issue;
   logic [CLASS_W-1:0]                   front_class;
+  logic [CLASS_W-1:0]                   front_class_next;
   logic                                 expire;
   logic [CLASS_W-1:0]                   expire_class;
-  logic                                 issue_room_ok;
-  logic                                 front_changed;
+  logic                                 issue_room_next;
   logic [1:0][ROOM_W-1:0]               look_class_room;
   logic [1:0][CLASS_W-1:0]              next_class;
   logic [ROOM_W-1:0]                    look_pool_room;
   logic [CLASSES-1:0][4:0]              class_reserved;
-  logic [1:0]                           admit_retried;
   logic [1:0]                           no_bank;
   logic [1:0]                           nack_new;
   logic [1:0]                           nack_flagged;
@@ -156,6 +158,8 @@ module rbm_admission
   logic [4:0]                           queue_used;
   logic [3:0]                           fetch_counts;
   logic                                 fetch_forward;
+  logic                                 forward_match;
+  logic [ENTRY_W-1:0]                   forward_word;
 
   // --------------------------------------------------------------------------
   // Input registers
@@ -174,6 +178,7 @@ module rbm_admission
     .req1_header   (req1_header),
     .queue_used    (queue_used),
     .decide_count  (decide_count),
+    .update_count  (update_count),
     .in_valid      (in_valid),
     .in_header     (in_header)
   );
@@ -210,6 +215,9 @@ module rbm_admission
     .grant_valid        (grant_valid),
     .grant_source       (grant_source),
     .grant_sequence     (grant_sequence),
+    .grant_class        (grant_class),
+    .front_class        (front_class),
+    .front_class_next   (front_class_next),
     .front_valid        (front_valid),
     .front_is_tail      (front_is_tail),
     .head_source        (list_head_source),
@@ -225,6 +233,8 @@ module rbm_admission
     .look_match         (look_match),
     .look_source_hit    (look_source_hit),
     .look_retried       (look_retried),
+    .look_retried_class (look_retried_class),
+    .look_front_class   (look_front_class),
     .look_same_previous (look_same_previous),
     .look_same_lane0    (look_same_lane0),
     .quota              (quota),
@@ -254,18 +264,17 @@ module rbm_admission
     .look_pending       (look_pending),
     .look_same_previous (look_same_previous),
     .look_same_lane0    (look_same_lane0),
+    .look_front_class   (look_front_class),
     .look_class_room    (look_class_room),
     .look_pool_room     (look_pool_room),
     .next_class         (next_class),
     .retried            (retried),
-    .retried_class      (retried_class),
+    .retried_class      (look_retried_class),
     .issue              (issue),
     .front_class        (front_class),
     .expire             (expire),
     .expire_class       (expire_class),
-    .front_changed      (front_changed),
-    .issue_room_ok      (issue_room_ok),
-    .admit_retried      (admit_retried),
+    .issue_room_next    (issue_room_next),
     .no_bank            (no_bank),
     .nack_new           (nack_new),
     .nack_flagged       (nack_flagged),
@@ -287,6 +296,7 @@ module rbm_admission
     .quota              (quota),
     .live               (live),
     .decide_count       (decide_count),
+    .update_count       (update_count),
     .pool_free          (pool_free),
     .in_use             (in_use),
     .class_reserved     (class_reserved),
@@ -335,22 +345,22 @@ module rbm_admission
     .look_match        (look_match),
     .look_source_hit   (look_source_hit),
     .look_retried      (look_retried),
+    .look_retried_class (look_retried_class),
     .look_same_lane0   (look_same_lane0),
     .retried           (retried),
-    .retried_class     (retried_class),
     .issue             (issue),
     .front_class       (front_class),
+    .front_class_next  (front_class_next),
     .expire            (expire),
     .expire_class      (expire_class),
-    .front_changed     (front_changed),
-    .issue_room_ok     (issue_room_ok),
-    .admit_retried     (admit_retried),
+    .issue_room_next   (issue_room_next),
     .no_bank           (no_bank),
     .nack_new          (nack_new),
     .nack_flagged      (nack_flagged),
     .grant_valid       (grant_valid),
     .grant_source      (grant_source),
     .grant_sequence    (grant_sequence),
+    .grant_class       (grant_class),
     .front_valid       (front_valid),
     .front_is_tail     (front_is_tail),
     .head_source       (list_head_source),
@@ -372,6 +382,7 @@ module rbm_admission
     .fetch_source      (fetch_source),
     .fetch_valid       (fetch_valid),
     .fetch_word        (fetch_word),
+    .fetch_counts      (fetch_counts),
     .retry_valid       (retry_valid),
     .retry_ready       (retry_ready),
     .retry_data        (retry_data),
@@ -403,7 +414,9 @@ module rbm_admission
     .fetch_start   (fetch_start),
     .fetch_source  (fetch_source),
     .fetch_counts  (fetch_counts),
-    .fetch_forward (fetch_forward)
+    .fetch_forward (fetch_forward),
+    .forward_match (forward_match),
+    .forward_word  (forward_word)
   );
 
   rbm_retry_engine #(
@@ -419,8 +432,9 @@ module rbm_admission
     .head_word     (head_word),
     .pop           (queue_pop),
     .forward_read  (forward_read),
-    .fetch_counts  (fetch_counts),
     .fetch_forward (fetch_forward),
+    .forward_match (forward_match),
+    .forward_word  (forward_word),
     .link_valid    (link_valid),
     .link_source   (link_source),
     .link_word     (link_word),

@@ -19,8 +19,9 @@ module rbm_retry_engine
   input  logic [ENTRY_W-1:0]          head_word,
   output logic                        pop,
   output logic                        forward_read,
-  input  logic [3:0]                  fetch_counts,
   input  logic                        fetch_forward,
+  input  logic                        forward_match,
+  input  logic [ENTRY_W-1:0]          forward_word,
 
   // link write of an expiry
   input  logic                        link_valid,
@@ -258,8 +259,9 @@ module rbm_retry_engine
     link_data   <= link_word;
   end
 
-  // A new link can be taken in the cycle the pending one goes to the port.
-  assign link_busy = link_pending & !link_write;
+  // The register reports busy from its flop alone, so that an expiry can
+  // test it early; a link write in flight holds it off for one cycle more.
+  assign link_busy = link_pending;
 
   // --------------------------------------------------------------------------
   // Head fetch
@@ -280,8 +282,19 @@ module rbm_retry_engine
     end
   end
 
-  assign fetch_valid = forward_read | (read_valid & read_fetch);
-  assign fetch_word  = add_to_word(forward_read ? head_word : read_word, fetch_counts);
+  // The fetched word leaves as read; the list adds the counts taken over. Its
+  // valid flag is a flop of its own, set one cycle after a fetch that the
+  // queue forwards or with the read data of a macro fetch, because the list
+  // update waits for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= (fetch_start & forward_match) | (stage_valid & stage_fetch);
+    end
+  end
+
+  assign fetch_word = forward_read ? forward_word : read_word;
 
   // --------------------------------------------------------------------------
   // Checks
@@ -293,5 +306,8 @@ module rbm_retry_engine
 
   fold_before_data : assert property (@(posedge clk) disable iff (!rst_n)
                                       (!fold || (update_amount != 2'd3)));
+
+  fetch_valid_kept : assert property (@(posedge clk) disable iff (!rst_n)
+                                      (fetch_valid == (forward_read | (read_valid & read_fetch))));
 
 endmodule

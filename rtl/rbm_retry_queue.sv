@@ -32,7 +32,9 @@ module rbm_retry_queue
   input  logic                         fetch_start,
   input  logic [SOURCE_W-1:0]          fetch_source,
   output logic [3:0]                   fetch_counts,
-  output logic                         fetch_forward
+  output logic                         fetch_forward,
+  output logic                         forward_match,
+  output logic [ENTRY_W-1:0]           forward_word
 );
 
   localparam int POINTER_W = 4;
@@ -57,7 +59,7 @@ module rbm_retry_queue
   logic [DEPTH-1:0][ENTRY_W-1:0]    word;
   logic [POINTER_W-1:0]             read_pointer;
   logic [POINTER_W-1:0]             write_pointer;
-  logic [POINTER_W-1:0]             forward_index;
+  logic [DEPTH-1:0]                 forward_select;
 
   // --------------------------------------------------------------------------
   // Push placement
@@ -102,29 +104,26 @@ module rbm_retry_queue
   logic [DEPTH-1:0]     fetch_match;
   logic [DEPTH-1:0]     popped;
   logic [3:0]           match_counts;
-  logic [POINTER_W-1:0] match_write;
 
   always_comb begin
     popped               = '0;
     popped[read_pointer] = pop;
     match_counts         = '0;
-    match_write          = '0;
     for (int e = 0; e < DEPTH; e++) begin
       fetch_match[e] = fetch_start & occupied[e] & live[e] & (source[e] == fetch_source);
       if (fetch_match[e] && count_op[e]) begin
         match_counts = match_counts + 4'd1;
       end
-      if (fetch_match[e] && !count_op[e]) begin
-        match_write = match_write | POINTER_W'(e);
-      end
     end
   end
+
+  assign forward_match = (fetch_match & ~count_op) != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_forward <= 1'b0;
     end else if (fetch_start) begin
-      fetch_forward <= (fetch_match & ~count_op) != '0;
+      fetch_forward <= forward_match;
     end else if (forward_read) begin
       fetch_forward <= 1'b0;
     end
@@ -132,8 +131,8 @@ module rbm_retry_queue
 
   always_ff @(posedge clk) begin
     if (fetch_start) begin
-      fetch_counts  <= match_counts;
-      forward_index <= match_write;
+      fetch_counts   <= match_counts;
+      forward_select <= fetch_match & ~count_op;
     end
   end
 
@@ -186,13 +185,22 @@ module rbm_retry_queue
   // Pointers
   // --------------------------------------------------------------------------
   // The number of pushes is known late, so every result is formed ahead.
-  logic [4:0] used_popped;
+  logic [4:0] used_minus1;
   logic [4:0] used_plus1;
   logic [4:0] used_plus2;
+  logic [4:0] used_next;
 
-  assign used_popped = used - 5'(pop);
-  assign used_plus1  = used_popped + 5'd1;
-  assign used_plus2  = used_popped + 5'd2;
+  assign used_minus1 = used - 5'd1;
+  assign used_plus1  = used + 5'd1;
+  assign used_plus2  = used + 5'd2;
+
+  always_comb begin
+    case (push_total)
+      2'd0    : used_next = pop ? used_minus1 : used;
+      2'd1    : used_next = pop ? used : used_plus1;
+      default : used_next = pop ? used_plus1 : used_plus2;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -203,23 +211,30 @@ module rbm_retry_queue
       read_pointer  <= advance(read_pointer, 2'(pop));
       write_pointer <= (push_total == 2'd0) ? write_pointer :
                        ((push_total == 2'd1) ? second_place : third_place);
-      used          <= (push_total == 2'd0) ? used_popped :
-                       ((push_total == 2'd1) ? used_plus1 : used_plus2);
+      used          <= used_next;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Head read
+  // Read ports
   // --------------------------------------------------------------------------
-  // The read port serves the forwarded entry in the cycle the engine takes it.
-  logic [POINTER_W-1:0] read_index;
+  // The head and the forwarded entry have a read port each, so the head's
+  // select never waits for the forwarding flag. The forwarded entry is held
+  // as a one-hot select, because its word goes on to the list head's count.
+  assign head_valid   = occupied[read_pointer];
+  assign head_live    = live[read_pointer];
+  assign head_count   = count_op[read_pointer];
+  assign head_source  = source[read_pointer];
+  assign head_word    = word[read_pointer];
 
-  assign read_index  = forward_read ? forward_index : read_pointer;
-  assign head_valid  = occupied[read_pointer];
-  assign head_live   = live[read_pointer];
-  assign head_count  = count_op[read_index];
-  assign head_source = source[read_index];
-  assign head_word   = word[read_index];
+  always_comb begin
+    forward_word = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (forward_select[e]) begin
+        forward_word = forward_word | word[e];
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Checks
