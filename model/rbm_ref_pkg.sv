@@ -147,8 +147,8 @@ package rbm_ref_pkg;
     int source;
     int seq;
     int cls;
-    int count;
-    int unsure;
+    int total_lo;
+    int total_hi;
     int visible;
     int taken;
     int expiry_lo;
@@ -622,15 +622,25 @@ package rbm_ref_pkg;
       error($sformatf("no reservation held for source %0d", source));
     endfunction
 
+    // A timer expiry of key 4E + 2 is seen by the decisions after edge E, but
+    // it joins the list ahead of the NACKs decided at edge E, because the
+    // appends of one cycle go expiry first, then lane 0, then lane 1.
+    function int list_key(int key);
+      return ((key - KEY_EVENT) / 4) * 4 - 1;
+    endfunction
+
     // Entry expired (or treated as expired) within [key_lo, key_hi]
     function void expire_entry(int index, int key_lo, int key_hi, bit no_bank);
       table_entry_t entry;
       entry = grant_table[index];
       grant_table.delete(index);
       end_reservation(entry.source, key_lo, key_hi);
-      // reason 1 NACKs while outstanding are counted, the reason 4 NACK is not
-      list_append(entry.source, key_lo, key_hi, entry.seq, entry.cls,
-                  entry.count + entry.residency, entry.count + entry.unsure + entry.residency);
+      // Every reason 1 NACK since the listing is counted once, in the list
+      // record before the issue or in the entry from the issue cycle on, so
+      // the count comes back exact; the reason 4 NACK is not counted. A
+      // retried request without a bank is appended in its own lane.
+      list_append(entry.source, no_bank ? key_lo : list_key(key_lo), no_bank ? key_hi : list_key(key_hi),
+                  entry.seq, entry.cls, entry.total_lo + entry.residency, entry.total_hi + entry.residency);
       if (no_bank) begin
         // the specification leaves open whether this counts as an expiry
         count_hi[C_RETRY_EXPIRED]++;
@@ -841,10 +851,8 @@ package rbm_ref_pkg;
       entry.source    = src;
       entry.seq       = src_seq[src];
       entry.cls       = cls;
-      entry.count     = seen.count;
-      entry.unsure    = 0;
-      foreach (src_nack_keys[src][i])
-        if (src_nack_keys[src][i] >= window_lo) entry.unsure++;
+      entry.total_lo  = saturate(src_count_lo[src] + src_nack_keys[src].size());
+      entry.total_hi  = saturate(src_count_hi[src] + src_nack_keys[src].size());
       entry.visible   = seen.at_edge;
       entry.taken     = -1;
       entry.expiry_lo = KEY_INF;

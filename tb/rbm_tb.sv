@@ -221,7 +221,7 @@ module rbm_tb;
   int          held_class  [4096];
   bit          free_queued [4096];
   int          held_list   [4][$];
-  int          tolerate_bank;
+  bit [3:0]    tolerate_banks;
 
   // Release records expected per free lane, in free order
   free_expect_t rel_expect[2][$];
@@ -291,7 +291,7 @@ module rbm_tb;
     test_name       = "";
     next_request_id = 0;
     next_seq        = 1;
-    tolerate_bank   = -1;
+    tolerate_banks  = '0;
     retry_holding   = 0;
     retry_grants_seen = 0;
     retry_taken_count = 0;
@@ -387,7 +387,7 @@ module rbm_tb;
     end
     for (int b = 0; b < 4; b++) held_list[b].delete();
     retry_holding  = 0;
-    tolerate_bank  = -1;
+    tolerate_banks = '0;
     seq_outstanding.delete();
     seq_grant_kept.delete();
     model.reset(at_edge);
@@ -549,9 +549,9 @@ module rbm_tb;
         grants_total++;
         bank_grants[slot >> 10]++;
         if (window_open && request.accept >= window_start && request.accept < window_end) window_admissions++;
-        if ((slot >> 10) == tolerate_bank) begin
-          if (local_index(slot) >= SLOTS_PER_BANK || held[slot])
-            $display("%0d note: bank %0d granted slot 0x%03h after an uncorrectable free-list word", cycle, tolerate_bank, slot);
+        if (tolerate_banks[slot >> 10]) begin
+          if (trace && (local_index(slot) >= SLOTS_PER_BANK || held[slot]))
+            $display("%0d note: bank %0d granted slot 0x%03h after an uncorrectable free-list word", cycle, slot >> 10, slot);
         end else begin
           check(local_index(slot) < SLOTS_PER_BANK,
                 $sformatf("lane %0d granted slot 0x%03h, local index out of range", l, slot));
@@ -1019,9 +1019,11 @@ module rbm_tb;
   endtask
 
   // Response code expected for a transaction accepted at edge accept whose
-  // response rose at edge rise: SLVERR when a core reset came in between.
+  // response rose at edge rise: SLVERR when a core reset came in between. A
+  // response that rises at the first axi_clk edge after the reset edge was
+  // made before the reset and may carry either code.
   function automatic bit slverr_required(int accept, int rise);
-    return core_reset_edge >= accept - 2 && core_reset_edge < rise;
+    return core_reset_edge >= accept - 2 && core_reset_edge + 1 < rise;
   endfunction
 
   function automatic bit slverr_allowed(int accept, int rise);
@@ -1080,7 +1082,10 @@ module rbm_tb;
     end
   endfunction
 
-  // order: 0 address and data together, 1 address first, 2 data first
+  // order: 0 address and data together, 1 address first, 2 data first,
+  // 3 address first and data AXI_DATA_LATE cycles of axi_clk later
+  localparam int AXI_DATA_LATE = 8;
+
   task automatic axi_write_engine(int addr, int data, int strobe, int order, output logic [1:0] resp,
                                   output bit done, input int bready_delay, input bit release_reset);
     bit aw_done;
@@ -1104,7 +1109,7 @@ module rbm_tb;
     axi_wstrb  = strobe[3:0];
     axi_bready = (bready_delay == 0);
     axi_awvalid = (order != 2);
-    axi_wvalid  = (order != 1);
+    axi_wvalid  = (order == 0 || order == 2);
     aw_go = axi_awvalid && axi_awready;
     w_go  = axi_wvalid && axi_wready;
     b_go  = 0;
@@ -1132,6 +1137,7 @@ module rbm_tb;
         axi_wvalid = 0;
       end
       if (order == 1 && aw_done && !w_done && !w_go) axi_wvalid = 1;
+      if (order == 3 && aw_done && !w_done && !w_go && points >= AXI_DATA_LATE) axi_wvalid = 1;
       if (order == 2 && w_done && !aw_done && !aw_go) axi_awvalid = 1;
       if (bready_delay > 0 && points >= bready_delay) axi_bready = 1;
       aw_go = axi_awvalid && axi_awready;
@@ -1141,7 +1147,7 @@ module rbm_tb;
         b_go = 1;
         resp = axi_bresp;
         if (slverr_required(axi_aw_edge, b_rise))
-          check(resp == 2'b10, $sformatf("write to 0x%03h interrupted by core reset answered %02b, not SLVERR", addr, resp));
+          check(resp == 2'b10, $sformatf("write to 0x%03h interrupted by core reset answered %02b, not SLVERR (address %0d, reset %0d, response %0d)", addr, resp, axi_aw_edge, core_reset_edge, b_rise));
         else if (!slverr_allowed(axi_aw_edge, b_rise))
           check(resp == 2'b00, $sformatf("write to 0x%03h answered %02b", addr, resp));
       end
@@ -1197,7 +1203,7 @@ module rbm_tb;
         resp = axi_rresp;
         data = axi_rdata;
         if (slverr_required(axi_ar_edge, r_rise))
-          check(resp == 2'b10, $sformatf("read of 0x%03h interrupted by core reset answered %02b, not SLVERR", addr, resp));
+          check(resp == 2'b10, $sformatf("read of 0x%03h interrupted by core reset answered %02b, not SLVERR (address %0d, reset %0d, response %0d)", addr, resp, axi_ar_edge, core_reset_edge, r_rise));
         else if (!slverr_allowed(axi_ar_edge, r_rise))
           check(resp == 2'b00, $sformatf("read of 0x%03h answered %02b", addr, resp));
       end
@@ -1729,12 +1735,12 @@ module rbm_tb;
   endtask
 
   // ==========================================================================
-  // conflict: one pop and one free in the same bank every cycle
+  // conflict: one pop and one free in the same bank every cycle, every slot
   // ==========================================================================
   // Banks 2 and 3 are held at their watermark, so every admission goes to
   // bank 0 or 1, and every free returns a slot of bank 0 or 1. Each of the
   // two banks then reads and writes its descriptor macros in every cycle
-  // (second review, case 2).
+  // (second review, case 2). The slot sweep follows.
   task automatic test_conflict();
     int steady;
     int waited;
@@ -1799,6 +1805,8 @@ module rbm_tb;
     check_state("after conflict");
     free_all();
     check_state("after conflict drained");
+
+    slot_sweep();
   endtask
 
   // ==========================================================================
@@ -1947,6 +1955,232 @@ module rbm_tb;
     restore_defaults();
     free_all();
     check_state("nack end");
+
+    // ---- an expiry joins the tail while the list runs through the retry
+    // macros; the tail and three others share one macro address
+    relist_case(900, 901, 904, 3);
+    relist_case(910, 911, 912, 0);
+
+    // ---- every grant table entry outstanding, expiring in turn; both
+    // timeout parities
+    table_full_case(300, 920);
+    table_full_case(301, 950);
+
+    quota_below_in_use();
+    expiry_beside_appends();
+  endtask
+
+  // A quota written below the in-use count of its class: the listed head of
+  // that class holds the list until the class has drained below the quota.
+  task automatic quota_below_in_use();
+    int seqs[2];
+    int slot;
+    int lane;
+    int index;
+    auto_retry = 0;
+    fill(60, 820, 60, 3);
+    reg_write(int'(REG_QUOTA) + 4 * 3, 1);
+    wait_cycles(FRONTIER_LAG + 4);
+    list_source(880, 3, 2, seqs[0]);
+    list_source(881, 3, 2, seqs[1]);
+    index = retry_log_source.size();
+    lane  = 0;
+    for (int i = 0; i < 59; i++) begin
+      slot = pick_held_class(3);
+      if (slot < 0) break;
+      queue_free(lane, slot, cycle + 1, 0);
+      lane = 1 - lane;
+    end
+    wait_idle();
+    expect_no_retry(60, "quota below in use, one slot of the class left");
+    free_slot_now(0, pick_held_class(3));
+    expect_retry(index, 880, seqs[0], 1, 80, "quota below in use, class drained");
+    expect_no_retry(60, "quota below in use, class place reserved");
+    retry_and_admit(index, 0, "quota below in use");
+    wait_idle();
+    free_slot_now(1, pick_held_class(3));
+    expect_retry(index + 1, 881, seqs[1], 1, 80, "quota below in use, second source");
+    retry_and_admit(index + 1, 1, "quota below in use, second source");
+    reg_write(int'(REG_QUOTA) + 4 * 3, int'(QUOTA_RESET));
+    check_state("quota below in use");
+    free_all();
+  endtask
+
+  // An expiry and new NACKs appended in one cycle, with none, one or three
+  // sources listed behind the expiring one, on lane 0, lane 1 or both, and
+  // aimed one cycle early, on time and one cycle late
+  localparam int BESIDE_TIMEOUT = 80;
+
+  task automatic expiry_beside_appends();
+    int source;
+    int expiring_seq;
+    int seqs[2];
+    int filler_seq;
+    int index;
+    int take_edge;
+    int target;
+    int waiting;
+    logic [63:0] header[2];
+    source = 400;
+    reg_write(int'(REG_RETRY_TIMEOUT), BESIDE_TIMEOUT);
+    for (int listed = 0; listed <= 3; listed += (listed == 1) ? 2 : 1)
+      for (int lanes = 1; lanes <= 3; lanes++)
+        for (int offset = -1; offset <= 1; offset++) begin
+          auto_retry = 0;
+          reg_write(int'(REG_POOL_WM), 4095);
+          wait_cycles(FRONTIER_LAG + 4);
+          list_source(source, 5, 3, expiring_seq);
+          index = retry_log_source.size();
+          set_pool_margin(1);
+          expect_retry(index, source, expiring_seq, 1, 80, "expiry beside appends");
+          wait_retry_taken(index);
+          take_edge = retry_take_edge[index];
+          reg_write(int'(REG_POOL_WM), 4095);
+          for (int i = 0; i < listed; i++) void'(send(0, source + 1 + i, 5));
+          wait_requests();
+
+          // decided at the expiry edge, take + timeout + 1, plus the offset
+          target = take_edge + BESIDE_TIMEOUT + 1 + offset - DECIDE_OFFSET;
+          check(cycle < target - 2, "expiry beside appends: listing ran past the aimed cycle");
+          for (int l = 0; l < 2; l++) begin
+            header[l] = new_header(source + 4 + l, 5);
+            seqs[l]   = header_seq(header[l]);
+          end
+          if (lanes == 3) begin
+            queue_request(0, header[0], target - 1, pair_counter);
+            queue_request(1, header[1], target - 1, pair_counter);
+            pair_counter++;
+          end else begin
+            queue_request(lanes - 1, header[lanes - 1], target - 1, 0);
+          end
+          wait_requests();
+          for (int l = 0; l < 2; l++)
+            if (lanes[l]) expect_nack(seqs[l], 3, "expiry beside appends, new source");
+          while (cycle < take_edge + BESIDE_TIMEOUT + 1 + EXPIRY_LATE + 4) @(negedge clk);
+
+          // every listed source answered in NACK order
+          auto_retry       = 1;
+          auto_retry_delay = 0;
+          reg_write(int'(REG_POOL_WM), int'(POOL_WM_RESET));
+          waiting = 0;
+          repeat (60) begin
+            wait_cycles(10);
+            waiting = 0;
+            for (int i = source; i < source + 6; i++) if (model.is_flagged(i)) waiting++;
+            if (waiting == 0) break;
+          end
+          check(waiting == 0, $sformatf("expiry beside appends: %0d sources still flagged", waiting));
+          wait_idle();
+          source += 6;
+        end
+    auto_retry = 0;
+    reg_write(int'(REG_RETRY_TIMEOUT), int'(RETRY_TIMEOUT_RESET));
+    restore_defaults();
+    check_state("expiry beside appends");
+    free_all();
+    check_state("expiry beside appends end");
+  endtask
+
+  // Source expiring is granted and left to expire after the list holds
+  // head, then the four sources block to block + 3 with block + tail last.
+  task automatic relist_case(int expiring, int head, int block, int tail);
+    int order[5];
+    int seqs[5];
+    int expiring_seq;
+    int index;
+    int take_edge;
+    int position;
+    auto_retry = 0;
+    reg_write(int'(REG_RETRY_TIMEOUT), 100);
+    reg_write(int'(REG_POOL_WM), 4095);
+    wait_cycles(FRONTIER_LAG + 4);
+    list_source(expiring, 1, 3, expiring_seq);
+
+    // one slot above the watermark: one grant, taken at once
+    index = retry_log_source.size();
+    set_pool_margin(1);
+    expect_retry(index, expiring, expiring_seq, 1, 80, "relist, grant left to expire");
+    wait_retry_taken(index);
+    take_edge = retry_take_edge[index];
+    reg_write(int'(REG_POOL_WM), 4095);
+
+    order[0] = head;
+    order[4] = block + tail;
+    position = 1;
+    for (int i = 0; i < 4; i++)
+      if (i != tail) begin
+        order[position] = block + i;
+        position++;
+      end
+    for (int i = 0; i < 5; i++) seqs[i] = send(0, order[i], 1);
+    for (int i = 0; i < 5; i++) expect_nack(seqs[i], 3, "relist, listing");
+    check(cycle < take_edge + 100, "relist: sources listed after the expiry");
+    while (cycle < take_edge + 100 + EXPIRY_LATE + 8) @(negedge clk);
+
+    index            = retry_log_source.size();
+    auto_retry       = 1;
+    auto_retry_delay = 0;
+    reg_write(int'(REG_POOL_WM), int'(POOL_WM_RESET));
+    for (int i = 0; i < 5; i++) expect_retry(index + i, order[i], seqs[i], 1, 120, "relist, NACK order");
+    expect_retry(index + 5, expiring, expiring_seq, 1, 120, "relist, expired source last");
+    wait_idle();
+    reg_write(int'(REG_RETRY_TIMEOUT), int'(RETRY_TIMEOUT_RESET));
+    check_state("relist");
+    free_all();
+    auto_retry = 0;
+  endtask
+
+  // Twenty sources listed; sixteen grants go out and are never answered, so
+  // every table entry is outstanding and each expires after the timeout.
+  task automatic table_full_case(int timeout, int base);
+    int seqs[20];
+    int index;
+    int waited;
+    logic [31:0] data;
+    auto_retry = 0;
+    reg_write(int'(REG_RETRY_TIMEOUT), timeout);
+    reg_write(int'(REG_POOL_WM), 4095);
+    wait_cycles(FRONTIER_LAG + 4);
+    for (int i = 0; i < 20; i++) seqs[i] = send(i % 2, base + i, i % CLASSES);
+    for (int i = 0; i < 20; i++) expect_nack(seqs[i], 3, "table full, listing");
+
+    index = retry_log_source.size();
+    reg_write(int'(REG_POOL_WM), int'(POOL_WM_RESET));
+    for (int i = 0; i < RETRY_GRANTS; i++)
+      expect_retry(index + i, base + i, seqs[i], 1, 120, "table full, first grants");
+    wait_cycles(20);
+    check(retry_log_source.size() == index + RETRY_GRANTS,
+          $sformatf("table full: %0d grants outstanding", retry_log_source.size() - index));
+    reg_read(int'(REG_STATUS), data);
+    check(data[15:8] == RETRY_GRANTS, $sformatf("table full: STATUS shows %0d grants outstanding", data[15:8]));
+    reg_read(int'(REG_RESERVED), data);
+    check(data == RETRY_GRANTS, $sformatf("table full: RESERVED %0d", data));
+
+    // expiries let the last four out, then the expired sources in turn
+    for (int i = RETRY_GRANTS; i < 20; i++)
+      expect_retry(index + i, base + i, seqs[i], 1, timeout + 200, "table full, after the first expiries");
+    for (int i = 20; i < 24; i++)
+      expect_retry(index + i, base + i - 20, seqs[i - 20], 1, 200, "table full, expired sources again");
+
+    // wind down: no new grant, every outstanding one expires
+    reg_write(int'(REG_POOL_WM), 4095);
+    wait_cycles(timeout + 100);
+    check_state("table full, every grant expired");
+
+    index            = retry_log_source.size();
+    auto_retry       = 1;
+    auto_retry_delay = 0;
+    reg_write(int'(REG_POOL_WM), int'(POOL_WM_RESET));
+    waited = 0;
+    while (retry_log_source.size() < index + 20 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_idle();
+    reg_write(int'(REG_RETRY_TIMEOUT), int'(RETRY_TIMEOUT_RESET));
+    check_state("table full, answered");
+    free_all();
+    auto_retry = 0;
   endtask
 
   // ==========================================================================
@@ -2194,17 +2428,239 @@ module rbm_tb;
     restore_defaults();
     free_all();
     check_state("storm end");
+
+    every_source_flagged();
+    counts_exact();
+    counts_saturate();
+    storm_with_expiries();
+  endtask
+
+  // NACK counts of flagged sources at the list head, in the retry macros and
+  // at the tail, raised from either lane and from both lanes at once
+  task automatic counts_exact();
+    int sources[3];
+    int seqs[3];
+    int counts[3];
+    int pair[2];
+    int first;
+    int second;
+    int index;
+    sources = '{832, 849, 862};
+    auto_retry = 0;
+    reg_write(int'(REG_POOL_WM), 4095);
+    wait_cycles(FRONTIER_LAG + 4);
+    for (int i = 0; i < 3; i++) begin
+      list_source(sources[i], 4, 3, seqs[i]);
+      counts[i] = 1;
+    end
+    for (int k = 0; k < 27; k++) begin
+      first  = k % 3;
+      second = (k / 3) % 3;
+      send_pair(sources[first], 4, sources[second], 4, pair[0], pair[1]);
+      counts[first]++;
+      counts[second]++;
+      if (k % 5 == 0) begin
+        void'(send(1, sources[k % 3], 4));
+        counts[k % 3]++;
+      end
+    end
+    wait_requests();
+    index            = retry_log_source.size();
+    auto_retry       = 1;
+    auto_retry_delay = 0;
+    reg_write(int'(REG_POOL_WM), int'(POOL_WM_RESET));
+    for (int i = 0; i < 3; i++) expect_retry(index + i, sources[i], seqs[i], counts[i], 120, "exact count");
+    wait_idle();
+    check_state("exact counts");
+    free_all();
+  endtask
+
+  // NACK storm of listed sources while every retry grant expires at once, so
+  // the list turns over through the retry macros with count updates queued
+  task automatic storm_with_expiries();
+    int flagged_left;
+    int waited;
+    auto_retry = 0;
+    reg_write(int'(REG_RETRY_TIMEOUT), 1);
+    reg_write(int'(REG_POOL_WM), 4095);
+    wait_cycles(FRONTIER_LAG + 4);
+    for (int source = 0; source < 64; source++) void'(send(source % 2, 600 + source, source % CLASSES));
+    wait_requests();
+
+    reg_write(int'(REG_POOL_WM), int'(POOL_WM_RESET));
+    gen_mode         = GEN_RANDOM;
+    gen_source_base  = 600;
+    gen_source_step  = 1;
+    gen_source_count = 64;
+    gen_class_base   = 0;
+    gen_class_count  = CLASSES;
+    gen_request_rate = 100;
+    gen_frees        = 0;
+    gen_requests     = 1;
+    wait_cycles(2000);
+    gen_requests = 0;
+    gen_mode     = GEN_OFF;
+    wait_requests(2000);
+
+    // no new grant; the last ones expire and every source is listed again
+    reg_write(int'(REG_POOL_WM), 4095);
+    wait_cycles(100);
+    check_state("storm with expiries");
+
+    auto_retry       = 1;
+    auto_retry_delay = 0;
+    reg_write(int'(REG_RETRY_TIMEOUT), int'(RETRY_TIMEOUT_RESET));
+    reg_write(int'(REG_POOL_WM), int'(POOL_WM_RESET));
+    waited = 0;
+    while (waited < 3000) begin
+      wait_cycles(50);
+      waited += 50;
+      flagged_left = 0;
+      for (int source = 600; source < 664; source++) if (model.is_flagged(source)) flagged_left++;
+      if (flagged_left == 0) break;
+    end
+    check(flagged_left == 0, $sformatf("storm with expiries: %0d sources still flagged", flagged_left));
+    wait_idle();
+    check_state("storm with expiries, answered");
+    free_all();
+    check_state("storm with expiries end");
+  endtask
+
+  // A random order of 0 to count - 1
+  function automatic void shuffle(int count, ref int order[$]);
+    int other;
+    int value;
+    order.delete();
+    for (int i = 0; i < count; i++) order.push_back(i);
+    for (int i = count - 1; i > 0; i--) begin
+      other        = $urandom_range(i);
+      value        = order[i];
+      order[i]     = order[other];
+      order[other] = value;
+    end
+  endfunction
+
+  // Every source flagged by a NACK, NACKed again as flagged, listed once in
+  // NACK order and unflagged by its retried admission. The pairs of a cycle
+  // come from random sources, so each NACK-pending word is written beside
+  // every other.
+  task automatic every_source_flagged();
+    int order[$];
+    int listed[$];
+    int first_seq[SOURCES];
+    int seqs[2];
+    int index;
+    int waited;
+    auto_retry = 0;
+    reg_write(int'(REG_POOL_WM), 4095);
+    wait_cycles(FRONTIER_LAG + 4);
+
+    // ---- first NACK of every source: pool watermark above the pool
+    shuffle(SOURCES, order);
+    for (int i = 0; i < SOURCES; i += 2) begin
+      send_pair(order[i], order[i] % CLASSES, order[i + 1], order[i + 1] % CLASSES, seqs[0], seqs[1]);
+      first_seq[order[i]]     = seqs[0];
+      first_seq[order[i + 1]] = seqs[1];
+    end
+    listed = order;
+    wait_requests(4 * SOURCES);
+    foreach (listed[i])
+      check(outcome.exists(first_seq[listed[i]]) && !outcome[first_seq[listed[i]]].granted &&
+            outcome[first_seq[listed[i]]].reason == 3,
+            $sformatf("every source: first request of source %0d not NACKed for the pool", listed[i]));
+
+    // ---- second request of every source: flagged
+    shuffle(SOURCES, order);
+    for (int i = 0; i < SOURCES; i += 2)
+      send_pair(order[i], order[i] % CLASSES, order[i + 1], order[i + 1] % CLASSES, seqs[0], seqs[1]);
+    wait_requests(12 * SOURCES);
+    check_state("every source listed");
+
+    // ---- retry grants in NACK order, each answered at once
+    index            = retry_log_source.size();
+    auto_retry       = 1;
+    auto_retry_delay = 0;
+    reg_write(int'(REG_POOL_WM), int'(POOL_WM_RESET));
+    waited = 0;
+    while (retry_log_source.size() < index + SOURCES && waited < 16 * SOURCES) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(retry_log_source.size() >= index + SOURCES,
+          $sformatf("every source: %0d retry grants of %0d", retry_log_source.size() - index, SOURCES));
+    for (int i = 0; i < SOURCES && index + i < retry_log_source.size(); i++)
+      if (retry_log_source[index + i] != listed[i] || retry_log_seq[index + i] != first_seq[listed[i]] ||
+          retry_log_count[index + i] != 2) begin
+        fail($sformatf("every source: retry grant %0d for source %0d seq %0d count %0d, expected source %0d seq %0d count 2",
+                       i, retry_log_source[index + i], retry_log_seq[index + i], retry_log_count[index + i],
+                       listed[i], first_seq[listed[i]]));
+        break;
+      end
+    wait_idle();
+    check_state("every source admitted on retry");
+
+    // ---- no source flagged any more
+    shuffle(SOURCES, order);
+    for (int i = 0; i < SOURCES; i += 2)
+      send_pair(order[i], order[i] % CLASSES, order[i + 1], order[i + 1] % CLASSES, seqs[0], seqs[1]);
+    wait_requests(4 * SOURCES);
+    wait_idle();
+    check_state("every source unflagged");
+    free_all();
+    check_state("every source end");
+  endtask
+
+  // NACK counts held at the list head, in the retry macros and at the tail
+  // saturate at 4,095.
+  task automatic counts_saturate();
+    int sources[3];
+    int seqs[3];
+    int pair[2];
+    int index;
+    sources = '{810, 811, 812};
+    auto_retry = 0;
+    reg_write(int'(REG_POOL_WM), 4095);
+    wait_cycles(FRONTIER_LAG + 4);
+    for (int i = 0; i < 3; i++) list_source(sources[i], 2, 3, seqs[i]);
+
+    // every ordered pair of the three in turn, so each source has 4,096
+    // requests after 6,144 pairs, and 300 more follow
+    for (int k = 0; k < 6144 + 450; k++)
+      send_pair(sources[k % 3], 2, sources[(k / 3) % 3], 2, pair[0], pair[1]);
+
+    // the grants are issued while the last NACKs still arrive, so counts also
+    // saturate as a source is fetched into the list head
+    while (req_queue[0].size() > 300) @(negedge clk);
+    index            = retry_log_source.size();
+    auto_retry       = 1;
+    auto_retry_delay = 0;
+    reg_write(int'(REG_POOL_WM), int'(POOL_WM_RESET));
+    for (int i = 0; i < 3; i++) expect_retry(index + i, sources[i], seqs[i], COUNT_MAX, 400, "saturated count");
+    wait_requests(30000);
+    wait_idle();
+    check_state("saturated counts");
+    free_all();
+    check_state("saturated counts end");
   endtask
 
   // ==========================================================================
   // errors: double free, bad slot, same-bank bursts, free-list ECC
   // ==========================================================================
+  // Free-list code: 40 data bits, 7 check bits; 76 words per bank and round
+  // stay within the slots that a bank can spill and pop again.
+  localparam int ECC_DATA_BITS   = 40;
+  localparam int ECC_CHECK_BITS  = 7;
+  localparam int ECC_CODE_BITS   = ECC_DATA_BITS + ECC_CHECK_BITS;
+  localparam int ECC_ROUND_WORDS = 76;
+
   task automatic test_errors();
     int slot;
     int slots[32];
     int base;
     int records;
     int start;
+    logic [63:0] masks[$];
+    logic [63:0] round_masks[$];
     auto_retry = 1;
     fill(256, 0, 256, -1);
 
@@ -2276,52 +2732,96 @@ module rbm_tb;
     wait_idle();
     check_state("same-bank bursts");
 
-    // ---- single-bit error in a free-list word of bank 1
-    ecc_case(1, 64'h8, 0);
-    check_state("corrected free-list word");
+    // ---- free-list ECC: every single-bit error is corrected, in every bank
+    // Bits 63:47 are written 0 and not checked, so their two words count nothing.
+    masks.delete();
+    for (int position = 0; position < ECC_CODE_BITS; position++) masks.push_back(64'd1 << position);
+    masks.push_back(64'd1 << 47);
+    masks.push_back(64'd1 << 63);
+    ecc_round(masks, ECC_CODE_BITS, 0, "corrected free-list words");
 
-    // ---- double-bit error in a free-list word of bank 2; its entries are used as read
-    ecc_case(2, 64'h18, 1);
-    check_state("uncorrectable free-list word");
+    // ---- every double-bit error that pairs a check bit with another bit is
+    // uncorrectable. These are the syndromes one bit away from a column, so no
+    // column compare may accept them. The words are used as read, so each
+    // round ends with a core reset.
+    masks.delete();
+    for (int check_bit = 0; check_bit < ECC_CHECK_BITS; check_bit++) begin
+      for (int data_bit = 0; data_bit < ECC_DATA_BITS; data_bit++)
+        masks.push_back((64'd1 << data_bit) | (64'd1 << (ECC_DATA_BITS + check_bit)));
+      for (int other = check_bit + 1; other < ECC_CHECK_BITS; other++)
+        masks.push_back((64'd1 << (ECC_DATA_BITS + other)) | (64'd1 << (ECC_DATA_BITS + check_bit)));
+    end
+    for (int first = 0; first < masks.size(); first += ECC_ROUND_WORDS) begin
+      round_masks.delete();
+      for (int i = first; i < masks.size() && i < first + ECC_ROUND_WORDS; i++) round_masks.push_back(masks[i]);
+      ecc_round(round_masks, round_masks.size(), 1, $sformatf("uncorrectable free-list words from %0d", first));
+      core_reset();
+      check_state($sformatf("core reset after uncorrectable words from %0d", first));
+    end
   endtask
 
-  // Store the next free-list word of the bank with mask inverted, push enough
-  // entries to spill it, then pop past it so that the bank fills it back.
-  task automatic ecc_case(int bank, logic [63:0] mask, bit uncorrectable);
+  // Every free-list word that the four banks spill next is stored with the
+  // masks given, one mask per word, and filled back. Each bank frees enough
+  // held slots to spill a word per mask, then pops them all again with the
+  // head, so every masked word is decoded exactly once.
+  task automatic ecc_round(logic [63:0] masks[$], int events, bit uncorrectable, string label);
+    int pushes;
+    int popped[4];
     int slot;
-    int start;
-    int pushed;
-    int waited;
+    int rounds;
+    bit short_bank;
+    pushes = 4 * masks.size() + 12;
     wait_idle();
-    while (held_in_bank(bank) < 24) begin
-      fill(64, 400, 64, -1);
+    rounds = 0;
+    do begin
+      short_bank = 0;
+      for (int b = 0; b < 4; b++) if (held_in_bank(b) < pushes) short_bank = 1;
+      if (short_bank) fill(256, 400, 256, -1);
+      rounds++;
+    end while (short_bank && rounds < 20);
+    check(!short_bank, $sformatf("%s: banks hold too few slots to spill %0d words", label, masks.size()));
+
+    for (int b = 0; b < 4; b++) begin
+      rbm_tb_pkg::ecc_mask_count[b] = masks.size();
+      foreach (masks[i]) rbm_tb_pkg::ecc_masks[b][i] = masks[i];
     end
-    rbm_tb_pkg::ecc_bank   = bank;
-    rbm_tb_pkg::ecc_mask   = mask;
-    rbm_tb_pkg::ecc_writes = 1;
     rbm_tb_pkg::ecc_request++;
     wait_cycles(2);
-    pushed = 0;
-    for (int i = 0; i < 24; i++) begin
-      slot = pick_held(bank);
-      if (slot < 0) break;
-      queue_free(i % 2, slot, cycle + 1, 0);
-      pushed++;
-    end
-    wait_idle();
-    if (uncorrectable) tolerate_bank = bank;
-    start  = bank_grants[bank];
-    waited = 0;
-    while (bank_grants[bank] < start + pushed + 40 && waited < 40) begin
-      fill(32, 400, 64, -1);
-      waited++;
-    end
-    wait_idle();
-    rbm_tb_pkg::ecc_writes = 0;
+
+    // lane 0 frees in banks 0 and 2, lane 1 in banks 1 and 3
+    for (int i = 0; i < pushes; i++)
+      for (int b = 0; b < 4; b++) begin
+        slot = pick_held(b);
+        if (slot >= 0) queue_free(b % 2, slot, cycle + 1, 0);
+      end
+    wait_idle(8000);
+    for (int b = 0; b < 4; b++) rbm_tb_pkg::ecc_mask_count[b] = 0;
     rbm_tb_pkg::ecc_request++;
-    model.ecc_expected(uncorrectable, 1, 1);
-    $display("%0d free-list %s error in bank %0d: %0d pushed, %0d popped after it", cycle,
-             uncorrectable ? "double-bit" : "single-bit", bank, pushed, bank_grants[bank] - start);
+
+    if (uncorrectable) tolerate_banks = 4'hf;
+    for (int b = 0; b < 4; b++) popped[b] = bank_grants[b];
+    rounds = 0;
+    do begin
+      short_bank = 0;
+      for (int b = 0; b < 4; b++) if (bank_grants[b] < popped[b] + pushes + 16) short_bank = 1;
+      if (short_bank) fill(128, 400, 256, -1);
+      rounds++;
+    end while (short_bank && rounds < 40);
+    check(!short_bank, $sformatf("%s: banks did not pop every spilled word back", label));
+    wait_idle();
+    model.ecc_expected(uncorrectable, 4 * events, 4 * events);
+    $display("%0d %s: %0d words per bank, %0d, %0d, %0d and %0d pops", cycle, label, masks.size(),
+             bank_grants[0] - popped[0], bank_grants[1] - popped[1], bank_grants[2] - popped[2], bank_grants[3] - popped[3]);
+    check_state(label);
+  endtask
+
+  // Core reset alone with the block idle
+  task automatic core_reset();
+    wait_idle();
+    rst_n = 0;
+    wait_cycles(4);
+    rst_n = 1;
+    wait_initialised();
   endtask
 
   // ==========================================================================
@@ -2331,6 +2831,8 @@ module rbm_tb;
     logic [31:0] data;
     logic [1:0]  resp;
     bit          done;
+    logic [1:0]  read_resp;
+    bit          read_done;
     int          first_seq[2];
     int          read_started;
     int          low_cycles;
@@ -2465,6 +2967,92 @@ module rbm_tb;
     check_state("after AXI reset");
     free_all();
     check_state("resets end");
+
+    // ---- core reset between the address and the data of a write: SLVERR,
+    // and the write has no effect even though its data comes after the reset
+    fork
+      axi_write(int'(REG_QUOTA) + 4 * 2, 9, 4'hf, 3, resp, done);
+      begin
+        while (axi_writes_open == 0) @(negedge clk);
+        rst_n = 0;
+        wait_cycles(4);
+        rst_n = 1;
+      end
+    join
+    check(done && resp == 2'b10, $sformatf("write cut between address and data: done %0b resp %02b", done, resp));
+    wait_initialised();
+    reg_expect(int'(REG_QUOTA) + 4 * 2, "write cut between address and data");
+
+    // ---- core reset while a read waits behind a write: both SLVERR
+    fork
+      axi_write(int'(REG_QUOTA) + 4 * 3, 11, 4'hf, 0, resp, done);
+      axi_read(int'(REG_QUOTA) + 4 * 3, data, read_resp, read_done);
+      begin
+        while (axi_writes_open == 0 || axi_reads_open == 0) @(negedge clk);
+        rst_n = 0;
+        wait_cycles(4);
+        rst_n = 1;
+      end
+    join
+    check(done && resp == 2'b10, $sformatf("write cut by a core reset beside a read: done %0b resp %02b", done, resp));
+    check(read_done && read_resp == 2'b10 && data == 0,
+          $sformatf("read waiting behind a write at a core reset: done %0b resp %02b data 0x%08h", read_done, read_resp, data));
+    wait_initialised();
+    reg_expect(int'(REG_QUOTA) + 4 * 3, "write cut beside a read");
+    check_state("accesses cut by a core reset");
+
+    // ---- core reset in each of the first cycles of a write and of a read;
+    // the engines check OKAY or SLVERR against the reset edge
+    for (int delay = 0; delay < 4; delay++)
+      for (int kind = 0; kind < 2; kind++) begin
+        fork
+          if (kind == 0) axi_write(int'(REG_QUOTA) + 4 * 6, 21, 4'hf, 0, resp, done);
+          else axi_read(int'(REG_POOL_WM), data, resp, done);
+          begin
+            while ((kind == 0) ? (axi_writes_open == 0) : (axi_reads_open == 0)) @(negedge clk);
+            wait_cycles(delay);
+            rst_n = 0;
+            wait_cycles(4);
+            rst_n = 1;
+          end
+        join
+        check(done, $sformatf("%s cut by a core reset %0d cycles after its address: no response",
+                              (kind == 0) ? "write" : "read", delay));
+        if (kind == 1 && resp == 2'b10)
+          check(data == 0, $sformatf("read cut by a core reset returns 0x%08h with SLVERR", data));
+        wait_initialised();
+      end
+    reg_expect(int'(REG_QUOTA) + 4 * 6, "after writes cut by core resets");
+
+    // ---- AXI reset in each of the first cycles of a read and of a write: no
+    // response afterwards, which the AXI monitor checks
+    for (int delay = 0; delay < 4; delay++)
+      for (int kind = 0; kind < 2; kind++) begin
+        fork
+          if (kind == 0) axi_write(int'(REG_QUOTA) + 4 * 6, 33, 4'hf, 0, resp, done);
+          else axi_read(int'(REG_POOL_WM), data, resp, done);
+          begin
+            while ((kind == 0) ? (axi_writes_open == 0) : (axi_reads_open == 0)) @(negedge clk);
+            repeat (delay) axi_point();
+            axi_aresetn = 0;
+            repeat (4) axi_point();
+            axi_aresetn = 1;
+          end
+        join
+        wait_cycles(20);
+      end
+    // a write cut by an AXI reset may or may not have landed
+    reg_write(int'(REG_QUOTA) + 4 * 6, int'(QUOTA_RESET));
+    check_state("accesses cut by AXI resets");
+
+    // ---- core reset with the pool full: the rebuild clears every owned bit
+    reg_write(int'(REG_BANK_WM), 0);
+    reg_write(int'(REG_POOL_WM), 0);
+    wait_cycles(FRONTIER_LAG + 4);
+    refill();
+    core_reset();
+    free_every_index();
+    check_state("every slot index freed after a reset with the pool full");
   endtask
 
   // ==========================================================================
@@ -2944,6 +3532,63 @@ module rbm_tb;
     restore_defaults();
     free_all();
     check_state("findings end");
+
+    // ---- reason 1 NACKs streaming while the source's grant is issued: each
+    // is counted once, in the grant or from the issue cycle on in the entry,
+    // which the grant after its expiry shows
+    for (int behind = 0; behind < 2; behind++)
+      for (int lanes = 1; lanes <= 3; lanes++)
+        nacks_around_issue(840 + 16 * (3 * behind + lanes) + lanes, behind, lanes);
+    restore_defaults();
+    check_state("NACKs around an issue");
+  endtask
+
+  // The source is alone in the list or has one source behind it; lanes is
+  // 1 for lane 0, 2 for lane 1 and 3 for both
+  localparam int AROUND_REQUESTS = 40;
+  localparam int AROUND_TIMEOUT  = 30;
+
+  task automatic nacks_around_issue(int source, int behind, int lanes);
+    int seq;
+    int other_seq;
+    int index;
+    int sent;
+    int waited;
+    auto_retry = 0;
+    reg_write(int'(REG_RETRY_TIMEOUT), AROUND_TIMEOUT);
+    reg_write(int'(REG_POOL_WM), 4095);
+    wait_cycles(FRONTIER_LAG + 4);
+    list_source(source, 6, 3, seq);
+    if (behind) list_source(source + 1, 6, 3, other_seq);
+    sent = 0;
+    for (int i = 0; i < AROUND_REQUESTS; i++)
+      for (int l = 0; l < 2; l++)
+        if (lanes[l] && sent < AROUND_REQUESTS) begin
+          queue_request(l, new_header(source, 6), cycle + 1, 0);
+          sent++;
+        end
+    index = retry_log_source.size();
+    wait_cycles(6);
+    reg_write(int'(REG_POOL_WM), int'(POOL_WM_RESET));
+    wait_requests();
+    expect_retry(index, source, seq, -1, 120, "NACKs around an issue, first grant");
+    wait_retry_taken(index);
+    auto_retry       = 1;
+    auto_retry_delay = 0;
+    index++;
+    waited = 0;
+    while (waited < AROUND_TIMEOUT + 200 &&
+           (index >= retry_log_source.size() || retry_log_source[index] != source)) begin
+      if (index < retry_log_source.size()) index++;
+      else begin
+        @(negedge clk);
+        waited++;
+      end
+    end
+    expect_retry(index, source, seq, 1 + AROUND_REQUESTS, 1, "NACKs around an issue, grant after the expiry");
+    wait_idle();
+    reg_write(int'(REG_RETRY_TIMEOUT), int'(RETRY_TIMEOUT_RESET));
+    free_all();
   endtask
 
   function automatic int unmapped_address(int index);
@@ -3018,6 +3663,127 @@ module rbm_tb;
     check_state("random end");
   endtask
 
+
+  // --------------------------------------------------------------------------
+  // Every slot index, the owned bitmap and descriptor places at a full pool
+  // --------------------------------------------------------------------------
+  localparam int CHURN_CYCLES     = 2500;
+  localparam int CHURN_MARGIN     = 24;
+  localparam int CHURN_DELAY      = 12;
+
+  task automatic slot_sweep();
+    int slot0;
+    int slot1;
+    auto_retry = 1;
+
+    // ---- nothing granted: every slot index of every bank is a double free
+    free_every_index();
+    check_state("every slot index freed after reset");
+
+    // ---- pool down to its watermark with the smallest watermarks
+    reg_write(int'(REG_BANK_WM), 0);
+    reg_write(int'(REG_POOL_WM), 0);
+    wait_cycles(FRONTIER_LAG + 4);
+    refill();
+    $display("%0d slots: %0d held, banks hold %0d %0d %0d %0d", cycle, held_total(),
+             held_in_bank(0), held_in_bank(1), held_in_bank(2), held_in_bank(3));
+    check_state("pool at its watermark");
+
+    // ---- drained and refilled in opposite orders. A LIFO returns the slots
+    // of a word in the reverse of their free order, so each slot's place is
+    // read back once after an odd and once after an even number of writes to
+    // the other places of its word. A random order then mixes the places
+    // within each row.
+    drain(DRAIN_ASCENDING);
+    check_state("drained in ascending order");
+    refill();
+    drain(DRAIN_DESCENDING);
+    check_state("drained in descending order");
+    refill();
+    drain(DRAIN_RANDOM);
+    check_state("drained in random order");
+    refill();
+
+    // ---- drained row by row, so that the refill pops the members of one
+    // row back to back
+    drain(DRAIN_ROWS);
+    check_state("drained row by row");
+    refill();
+
+    // ---- churn: random held slots freed and taken again
+    for (int step = 0; step < CHURN_CYCLES; step++) begin
+      @(negedge clk);
+      if (free_queue[0].size() == 0 && free_queue[1].size() == 0 && pick_two_random(slot0, slot1)) begin
+        queue_free(0, slot0, cycle, 0);
+        queue_free(1, slot1, cycle, 0);
+        queue_request(0, new_header($urandom_range(SOURCES - 1), $urandom_range(CLASSES - 1)), cycle + CHURN_DELAY, 0);
+        queue_request(1, new_header($urandom_range(SOURCES - 1), $urandom_range(CLASSES - 1)), cycle + CHURN_DELAY, 0);
+      end
+    end
+    wait_idle();
+    check_state("after the churn");
+    drain(DRAIN_RANDOM);
+    check_state("drained after the churn");
+
+    // ---- every slot index a double free again
+    free_every_index();
+    check_state("every slot index freed after the churn");
+    restore_defaults();
+    check_state("slots end");
+  endtask
+
+  localparam int DRAIN_ASCENDING  = 0;
+  localparam int DRAIN_DESCENDING = 1;
+  localparam int DRAIN_RANDOM     = 2;
+  localparam int DRAIN_ROWS       = 3;
+
+  // Ordinary requests until the pool is CHURN_MARGIN above its watermark
+  task automatic refill();
+    int number;
+    wait_idle();
+    number = model.pool_free_now(cycle) - model.reserved_now(cycle) - model.pool_wm() - CHURN_MARGIN;
+    if (number > 0) fill(number, 0, SOURCES, -1);
+    wait_idle();
+  endtask
+
+  // Every held slot freed, in slot order or at random within each bank;
+  // lane 0 frees banks 0 and 2 by turns and lane 1 banks 1 and 3
+  task automatic drain(int order);
+    int slots[4][$];
+    int order_of[$];
+    int longest;
+    for (int b = 0; b < 4; b++) begin
+      slots[b] = held_list[b];
+      if (order == DRAIN_ASCENDING) slots[b].sort();
+      if (order == DRAIN_DESCENDING) slots[b].rsort();
+      if (order == DRAIN_ROWS) begin
+        foreach (slots[b][i]) slots[b][i] = ((slots[b][i] & 255) << 12) | slots[b][i];
+        slots[b].sort();
+        foreach (slots[b][i]) slots[b][i] = slots[b][i] & 12'hfff;
+      end
+      if (order == DRAIN_RANDOM) begin
+        shuffle(slots[b].size(), order_of);
+        foreach (order_of[i]) order_of[i] = held_list[b][order_of[i]];
+        slots[b] = order_of;
+      end
+    end
+    longest = 0;
+    for (int b = 0; b < 4; b++) if (slots[b].size() > longest) longest = slots[b].size();
+    for (int i = 0; i < longest; i++)
+      for (int b = 0; b < 4; b++)
+        if (i < slots[b].size() && !free_queued[slots[b][i]]) queue_free(b % 2, slots[b][i], cycle + 1, 0);
+    wait_idle(4 * POOL_SLOTS);
+  endtask
+
+  // Every local slot index of every bank, two frees per cycle in two banks
+  task automatic free_every_index();
+    for (int s = 0; s < SLOTS_PER_BANK; s++)
+      for (int pair = 0; pair < 2; pair++) begin
+        queue_free(0, ((2 * pair) << 10) | s, cycle + 1, 0);
+        queue_free(1, ((2 * pair + 1) << 10) | s, cycle + 1, 0);
+      end
+    wait_idle(2 * POOL_SLOTS);
+  endtask
 
   // ==========================================================================
   // Run

@@ -7,12 +7,14 @@ package rbm_tb_pkg;
   // --------------------------------------------------------------------------
   // Free-list error injection
   // --------------------------------------------------------------------------
-  // The bench raises ecc_request after setting the other three. The free-list
-  // model of bank ecc_bank then stores its next ecc_writes words with the bits
-  // of ecc_mask inverted, so the error shows when the bank fills them back.
+  // The bench fills ecc_masks and ecc_mask_count for each bank, then raises
+  // ecc_request. From then on the free-list model of bank b stores its next
+  // ecc_mask_count[b] words with the bits of ecc_masks[b][0], [1] and so on
+  // inverted, so each error shows when the bank fills that word back.
+  localparam int ECC_MASKS_MAX = 512;
+
   int unsigned ecc_request = 0;
-  int          ecc_bank    = -1;
-  int          ecc_writes  = 0;
-  logic [63:0] ecc_mask    = '0;
+  int          ecc_mask_count [4];
+  logic [63:0] ecc_masks      [4][ECC_MASKS_MAX];
 
 endpackage

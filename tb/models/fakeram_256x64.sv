@@ -20,7 +20,8 @@ module fakeram_256x64 (
   // the last "u_bank" of the path, which holds for the RTL and for netlists.
   int          freelist_bank = -1;
   int unsigned seen_request  = 0;
-  int          writes_left   = 0;
+  int          mask_index    = 0;
+  int          mask_limit    = 0;
 
   function automatic int path_bank(string path);
     int bank;
@@ -45,15 +46,16 @@ module fakeram_256x64 (
 
   always_comb begin
     stored = wd_in;
-    if (writes_left > 0) stored = wd_in ^ rbm_tb_pkg::ecc_mask;
+    if (mask_index < mask_limit) stored = wd_in ^ rbm_tb_pkg::ecc_masks[freelist_bank][mask_index];
   end
 
   always @(posedge clk) begin
     if (freelist_bank >= 0 && rbm_tb_pkg::ecc_request != seen_request) begin
       seen_request <= rbm_tb_pkg::ecc_request;
-      writes_left  <= (rbm_tb_pkg::ecc_bank == freelist_bank) ? rbm_tb_pkg::ecc_writes : 0;
-    end else if (ce_in && we_in && writes_left > 0) begin
-      writes_left  <= writes_left - 1;
+      mask_index   <= 0;
+      mask_limit   <= rbm_tb_pkg::ecc_mask_count[freelist_bank];
+    end else if (ce_in && we_in && mask_index < mask_limit) begin
+      mask_index   <= mask_index + 1;
     end
     if (ce_in) begin
       rd_out <= mem[addr_in];
