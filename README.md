@@ -19,7 +19,7 @@ keep-out (green) and the four retry-table SRAMs east of it.
 ## Status
 
 The design is **not signed off**. The figures below come from commit
-commit `0ccc53d` and the runs named in `runs/`. The RTL, its bench, the
+`7122060` (RTL) and the runs named in `runs/`. The RTL, its bench, the
 protocol models and both levels through detailed placement are in place. The
 first full pass (clock tree, routing, GDS and `signoff` in every mode) has not
 been run, so most targets are not measured yet.
@@ -30,7 +30,7 @@ measured so far.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +191 ps at placement, ideal clock | `runs/first_placement.rst` |
-| Core period, slow corner, top | 1,176 ps, WNS >= 0 | **-505 ps** at placement, ideal clock | `runs/first_placement.rst` |
+| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +45.3 ps at placement, ideal clock | `runs/decide_cut.rst` |
 | Hold, fast corner | >= 0 | not measured | |
 | Admissions per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Frees per cycle | 2.0 | 2.0 | bench `+test=workload` |
@@ -43,7 +43,8 @@ measured so far.
 | Layers | M1-M6 bank, M1-M7 top | nothing above them at placement | floorplan check |
 | Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear at placement | floorplan check |
 | Scan chains | <= 1,000 flops (top), axi_clk alone | 921-922, 85 on chain 8 | floorplan check |
-| Mutants caught, bank / top | 85% of 30, 70% of 20 | pass / **76.7%** of 30 | `signoff --only mutants` |
+| Mutants caught, bank / top | 85% of 30, 70% of 20 | 100% / 93.3% of 30, 100% / 100% of 20 | `signoff --only mutants` |
+| Coverage, bank / top | 90% lines and branches | 100% / 99.2% lines, 100% / 98.2% branches | `signoff --only coverage` |
 | Revised pins and keep-out | N, E, W pins unchanged | 500 pins unchanged | `runs/revised_trial.rst` |
 
 ## Closed and open
@@ -55,16 +56,12 @@ checks.
 
 Open, each listed in `signoff/pending` where a check reports it:
 
-- The top misses the period by 505 ps at placement. The decide stage resolves
-  the retry issue, both lanes and the list-count update in one cycle, and it
-  needs a pipeline cut (`runs/first_placement.rst`).
-- The bench catches 23 of 30 mutants drawn at the top, against 25 needed.
-  The survivors are listed in `signoff/pending`. The bank's mutants pass.
-- Coverage has not been run. It joins CI at RTL freeze.
 - Bank utilization is above target in both outlines. The outline is sized
   again from the first routed pass.
 - Clock trees, routing, GDS, hand-off views and the whole `signoff` run are
-  not done yet.
+  not committed yet. The bank has been taken to GDS outside the committed
+  flow (WNS +86.1 ps slow, hold +5.8 ps fast, 53.57% utilization, 2 DRC
+  markers); the top's clock-tree stage stopped on its SDC check.
 
 ## Use
 
