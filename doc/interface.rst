@@ -569,10 +569,8 @@ section 5.3 hold and stays until the host takes it. Retry grants have no fixed
 latency and leave at most one per 3 cycles, so the testbench checks their order
 and content rather than their cycle.
 
-The order of a NACK on ``gnt*`` and the retry grant that answers it is free. A
-retry grant may be taken up to two cycles before its NACK word is sampled,
-because the issue can follow the decide that listed the source by one or two
-cycles. A source accepts a retry grant for a sequence number that it has
+The order of a NACK on ``gnt*`` and the retry grant that answers it is free,
+and a source must accept either order. A source accepts a retry grant for a sequence number that it has
 outstanding and may resend at once. A stale retry grant (section 5.4) is
 dropped by its source.
 
@@ -1084,8 +1082,7 @@ is given in this table.
    * - A retried request whose sequence number differs from the grant
      - NACK reason 1, count + 1
    * - A retry grant and the NACK that it answers
-     - order free. The retry grant may be taken up to two cycles before the
-       NACK word is sampled.
+     - order free
    * - A list head whose class is at quota, with later sources whose classes
        have room
      - no retry grant leaves until the head's class has room, and the head's
