@@ -202,10 +202,22 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
    * - `second_pass`_ top 4
      - ``rbm_top``
      - base, 460.80 x 288.00 um
-     - GDS (no ``signoff`` run yet)
+     - GDS, ``signoff`` whole
      - -4.3
      - -6.4
      - -4.0
+     - 0
+     - 0
+     - 49,412
+     - 7,170.1
+     - 50.83% (banks as macros)
+   * - `second_pass`_ top 4b
+     - ``rbm_top``
+     - base, 460.80 x 288.00 um
+     - GDS from the ECO stage of top 4, ``signoff`` whole
+     - +17.3
+     - 0
+     - +1.6
      - 0
      - 0
      - 49,412

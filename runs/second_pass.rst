@@ -26,6 +26,15 @@ listed in this table.
    * - top 4
      - ``69d6184``
      - ``make VARIANT=base top-final`` (12 threads) on the views of bank 4
+   * - top 4 sign-off
+     - ``779d5ec``
+     - the whole ``signoff`` run of top 4 with ``--record`` (``-j 10``)
+   * - top 4b
+     - ``a108e74``
+     - ``make -o bank-views VARIANT=base top-final`` (12 threads): top 4 again
+       from its ECO stage, whose script now repairs setup, hold and clock-pin
+       slew by cell flavour swaps; then the whole ``signoff`` run with
+       ``--record`` (``-j 14``)
    * - CTS trial
      - ``ee755ff``
      - the clock-tree stage alone on the placed top 3, on bank 3's views, to
@@ -34,7 +43,11 @@ listed in this table.
 The commits between ``ee755ff`` and ``69d6184`` change the top's hold margin
 and thread count, the ECO stage and documents only. The bank's stage stamps were carried over
 to the later commit, because no bank stage reads the top's margin, and the
-bank's ECO stage ran with the ECO script of ``69d6184``.
+bank's ECO stage ran with the ECO script of ``69d6184``. The ECO script of
+``a108e74`` was run once on the routed bank 4 as well, in a scratch folder: it
+found no pin over a limit, no setup or hold path under its target and no
+clock pin over 58 ps, and made no swap, so bank 4's ECO database stands for it
+(``make -o bank-views`` kept the bank's stamps for top 4b).
 
 2 Changes
 =========
@@ -276,6 +289,68 @@ the keep-out.
 .. image:: img/top4_congestion.png
    :width: 100%
 
+4.3 Sign-off of Top 4
+---------------------
+
+The whole ``signoff`` run of top 4 (commit ``779d5ec``, ``--record``) ended::
+
+   SIGNOFF FAIL rbm_top-base (not signed off): 24 passed; failed: ir, drc; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+IR drop and DRC failed only because their pending rows of top 3 had nothing
+left to hold: static drop is 0.95% on VDD and 0.94% on VSS (6.66 mV, at
+``u_bank2``) against 1.5%, with the M7 straps as supply pins (10.35% in top
+3), and the deck found no marker in 258 rules on 273 of the die's 1,363
+windows (18 M4.S.2 markers in top 3). LVS, power (153.9 mW) and routing
+pass. Slack read -4.3 ps of setup (3 endpoints) and -4.0 ps of hold (2
+endpoints), as the flow's extraction did; 39 pins were over the slew limit at
+the slow corner, and 2 axi_clk clock pins over 60 ps at the typical corner
+(61.9 ps, against 102.4 ps at 48 pins in top 3). The rows of IR drop, DRC and
+slack were then taken out of ``signoff/pending``.
+
+The scan shift of the top's 16 chains through both netlists of top 4 and
+bank 4 passed (``scripts/own/scan_shift.sh rbm_top``, 15 minutes): chains 0 to
+7 of 1,518 flip-flops through the banks, chain 8 of 85 on axi_clk, and chains
+9 to 15 of 970 or 971.
+
+4.4 Top 4b: ECO by Cell Flavour Swaps
+-------------------------------------
+
+The ECO stage of commit ``a108e74`` repairs on the extraction of the routed
+database by swapping cells between the L, R and SL flavours, which share
+footprint, pins and metal, so no wire changes. Cells of setup paths under
+2 ps go one flavour faster while their pins keep 15 ps of hold; cells of hold
+paths under 2 ps (9.2 ps at bank inputs, the offset that flat timing showed)
+go one flavour slower while their pins keep 40 ps of setup; the driver of a
+clock net whose flip-flop pins are over 58 ps at the typical corner takes SL;
+a round that leaves the other check worse is undone. Top 4 was run again
+from its ECO stage with it (top 4b)::
+
+   eco: before repair 52 electrical violators, worst slew 139.6% of its limit, setup -4.3 ps, hold -4.7 ps
+   eco: clock slew clkbuf_3_0_0_axi_clk BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL
+   eco: hold miss left for the next build: u_admission/u_input/in_header[14]$_DFF_P_/D -1.4 ps
+
+It made 11 slew, 1 clock, 42 setup and 17 hold swaps (15 of them the
+``u_router`` registers that launch the bank free inputs, to RVT). SLVT share
+went from 17.81% to 17.87%. The final extraction read setup +17.3 ps and hold
++1.6 ps. Its whole ``signoff`` run (``--record``, ``-j 14``, 87 minutes)
+ended::
+
+   SIGNOFF OPEN rbm_top-base (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack is 17.3 ps and hold slack 1.6 ps, IR drop 0.95% and DRC clean as
+in top 4. Open are the 39 pins over the slew limit on the ``axi_araddr[11]``
+and ``axi_araddr[7]`` nets, whose 132 um of wire from the north-edge pins down
+the channel between ``u_bank2`` and ``u_bank3`` no swap can shorten, and one
+clock pin at 60.9 ps (``u_axi/bus_wdata[11]``) on the wire-bound leaf net of
+``clkbuf_3_0_0_axi_clk``. Both need cells on new wires at the next build.
+
+The own checks on top 4b with bank 4: flat timing passes setup (+17.3 ps) and
+misses hold at the fast corner by 4.4 ps (``u_bank3/u_free/check_lane_q``,
+against -11.2 ps in top 4); port clocks and every layout check pass except the
+bank's utilization. The layout is that of top 4, since no shape changed. The
+scan shift was run on top 4 and not again on top 4b, whose swaps keep every
+cell name and connection.
+
 
 
 5 Revised Outline Trial
@@ -300,25 +375,17 @@ against 53%, but the revised bank has not been routed.
 6 Unchecked and Open
 ====================
 
-* Top 4 has not had its whole ``signoff`` run, so its IR drop, DRC, clock
-  slew, LVS and the rest are not judged yet. The top's latest whole run is
-  that of top 3, and its misses stay in ``signoff/pending`` with the figures
-  of top 3 and what top 4 changed.
-* The project's own checks ran on top 4 with bank 4. Port clocks pass at both
-  corners (bank port registers 0.3 to 22.7 ps after the top registers at the
-  slow corner, against a 58.8 ps window), and the layout checks pass. Flat
-  timing misses setup by 4.3 ps (slow) and hold by 11.2 ps (fast, TNS
-  -29.4 ps) at ``u_bank3/u_free/check_lane_q`` and two ``check_slot_q``
-  registers behind the bank free inputs. The scan shift of the top's 16
-  chains had not ended when this record was written, so it is not run for
-  top 4.
-* Top 4 misses setup by 4.3 ps and hold by 4.0 ps on the flow's extraction,
-  and 39 pins are over the slew limit. The ECO stage adds no cell, so these
-  wait for the next build.
+* Top 4b is SIGNOFF OPEN: 39 pins over the slew limit on the ``axi_araddr[11]``
+  and ``axi_araddr[7]`` nets and one axi_clk clock pin at 60.9 ps, both on
+  wires that only new cells can split. They stand in ``signoff/pending``.
+* Flat timing of top 4b with bank 4 misses hold at the fast corner by 4.4 ps
+  behind the bank input ``free_lane`` of ``u_bank3``, where the top alone reads
+  +1.6 ps on the bank's timing view; the launching register is already RVT.
+* The ECO stage makes no repair that needs a new wire: a buffer, a stronger
+  cell or a hold delay cell. On a routed database read back in, the detailed
+  router swept the whole die and marked untouched nets.
 * The detailed router's 23,401 first-round markers at the top are not yet
   located, and the placement padding did not reduce them.
 * The bank fills 45.06% of its core, and its plain channel inside a column is
   1.968 um where the macro script asks for 2.0 um.
 * The revised outline was placed, not routed.
-
-
