@@ -114,6 +114,46 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Far SRAM clock pins (revised outline)
+# ----------------------------------------------------------------------------
+# An SRAM clock pin takes 25 fF. In revised bank 1 the branch net of
+# clkbuf_3_7__f_clk carried two of them, one 74 um from its driver, and was
+# routed 63 um on M3: its near loads read up to 225 ps of slew at the slow
+# corner, and the leaf behind them clocked the 32 port registers of one owned
+# word 69.0 ps after the port registers' mean against 58.8 ps. An SRAM clock
+# pin over sram_clock_reach um from its driver gets a BUFx12 halfway there,
+# which takes the pin and its wire off the shared net. The base bank was
+# signed off without the rule (its port registers within 14.2 ps, the same
+# far pin on a branch that serves no port register), and keeps its tree;
+# the top's SRAMs are left as they are. 0 turns the rule off, and leaves
+# the database as the stage made it before the rule.
+set sram_clock_reach [expr {$level eq "rbm_bank" ? [dict get {base 0.0 revised 40.0} $variant] : 0.0}]
+set sram_buffers 0
+if {$sram_clock_reach > 0.0} {
+  foreach inst [[block] getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    lassign [$iterm getAvgXY] ok x y
+    set reach [to_um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    if {$reach <= $sram_clock_reach} continue
+    insert_buffer -net [get_nets [$net getName]] -load_pins [list [get_pins [$inst getName]/clk]] \
+      -buffer_cell BUFx12_ASAP7_75t_L -buffer_name clksram \
+      -location [list [to_um [expr {($x + $driver_x) / 2}]] [to_um [expr {($y + $driver_y) / 2}]]]
+    puts [format "cts: %s clock pin %.1f um from %s, buffered" [$inst getName] $reach [[$driver getInst] getName]]
+    incr sram_buffers
+  }
+  puts "cts: $sram_buffers SRAM clock buffers (reach over $sram_clock_reach um)"
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Free-running flops onto the gated flops' arrival
 # ----------------------------------------------------------------------------
 # Clock port of a clock pin and whether a clock gate lies on its way there
