@@ -98,10 +98,25 @@ set gpl_options [dict get {rbm_bank {} rbm_top {-bin_grid_count 256 -max_phi_coe
 # clock on M4, as the platform's flow has it.
 set top_routing_layer [dict get {rbm_bank M6 rbm_top M7} $level]
 
+# Global-route capacity taken off each layer. At the top, the detailed
+# router's first iteration on top 5 left 25,753 markers, 16,761 of them on
+# M2 (9,087 end-of-line keep-outs), where the cells' pins are reached, while
+# M5 and M7 carried 6% of the wire: its first three iterations took 77 of
+# its 173 minutes. Global routing therefore keeps more of M2 and M3 free and
+# lifts through-wires to M4 to M7. On top 5's tree this took M2's demand
+# from 250,330 to 152,960 and M5's from 63,909 to 115,659, wire length up by
+# 2.9%, with no overflow either way. The bank keeps its flat derating.
+set layer_adjustments [dict get {
+  rbm_bank {M2-M6 0.25}
+  rbm_top  {M2 0.6 M3 0.45 M4 0.3 M5-M7 0.15}
+} $level]
+
 proc set_layers {} {
-  global top_routing_layer
+  global top_routing_layer layer_adjustments
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-  set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+  foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
 }
 
 # Setup and hold repair in one session at both corners
