@@ -46,6 +46,11 @@ this table.
      - ``b619d83``
      - ``make VARIANT=base top-final`` (12 threads) on bank 5's views, from
        synthesis
+   * - top 5 sign-off
+     - ``b619d83`` (configuration of ``451caa3``)
+     - the whole ``signoff run signoff/rbm_top.toml --record`` (``-j 9``, 49
+       minutes) on top 5 as built, its hand-off views from
+       ``make handoff-top``
 
 2 Classes
 =========
@@ -452,32 +457,51 @@ left 25,753 markers (23,401 in top 4); rounds 6 to 12 worked on 44, then 2,
 markers in single tiles, each round on one thread for up to 11 minutes.
 
 The final stage's hold miss of 0.7 ps lies on the scan input of
-``u_axi/bus_wdata[2]`` in the axi_clk chain, with every corner loaded in one
-session. Flat timing and the partial sign-off run read each corner in a
-session of its own, where hold passes (section 4.2).
+``u_axi/bus_wdata[2]`` in the axi_clk chain (from ``scan_in[8]``, func
+mode). The final database read back in a session of its own with the SPEF
+that the stage wrote gives +3.95 ps on the same path with the slow and fast
+corners loaded, and +2.27 ps with the fast corner alone, so loading several
+corners is not what makes the stage's figure 3 to 5 ps worse; the stage reads
+it in the session that extracted the parasitics, and the cause of the
+difference was not found. Flat timing and sign-off read +0.9 and +0.4 ps
+(section 4.2).
 
 4.2 Sign-off and Own Checks
 ---------------------------
 
-The whole sign-off run of top 5 was not made in this pass, because it takes
-about 90 minutes after the 3.5 hour build. A partial run
-(``--only slack,electrical,clocks``, no sign-off) gave these lines::
+The whole sign-off run of top 5 (``signoff run signoff/rbm_top.toml -j 9
+--record``, 49 minutes, figures in ``runs/signoff.csv``) ended::
 
-    PASS  slack        36 of 36 items passed, 838 s
-    FAIL  electrical   13 of 14 items passed, 838 s
-            fail pending/*: nothing fails under the pending row rbm_top:electrical: remove the row
-    FAIL  clocks       16 of 17 items passed, 1233 s
-            fail pending/*: nothing fails under the pending row rbm_top:clocks: remove the row
-    figures: period_ns=1.176 setup_slack_ns=0.00292 hold_slack_ns=0.000435
+    PASS  rebuilt      7 of 7 items passed, 1 s
+    PASS  lvs          7 of 7 items passed, 678 s
+    PASS  ir           2 of 2 items passed, 1999 s
+    PASS  drc          3 of 3 items passed, 2012 s
+            note: the deck ran on 273 of the die's 1363 windows; --seed draws others
+    PASS  electrical   13 of 13 items passed, 2107 s
+    PASS  slack        36 of 36 items passed, 2111 s
+    PASS  clocks       16 of 16 items passed, 2554 s
+    PASS  routing      6 of 6 items passed, 2905 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... die_area_um2=1.3271e+05 ... power_mw=154.29 period_ns=1.176
+             setup_slack_ns=0.00292 hold_slack_ns=0.000435 ...
+    SIGNOFF PASS rbm_top-base: 30 passed; not applicable: frozen, antenna, faults, record
 
-Every timing and electrical item passed, and each of the two checks failed
-only on its pending row, which had nothing left to hold, so both rows were
-removed. Setup reads +2.9 ps and hold +0.4 ps in both modes. No pin is over
-the slew limit (worst 319.2 ps of 320 ps at the slow corner, on a decide-stage
-inverter). The worst clock pin reads 26.75 ps at the typical corner against
-60 ps (``u_reset/banks_ready``), where top 4b read 60.9 ps, and port-register
-skew is 28.8 ps for clk and 16.2 ps for axi_clk at the slow corner, so the
-clock-pin class of section 2.2 is closed on this build.
+With bank 5's whole run (SIGNOFF PASS, section 3.2), both levels of the base
+outline are signed off in both modes on one build. Setup reads +2.9 ps and
+hold +0.4 ps. No pin is over the slew limit (worst 319.2 ps of 320 ps at the
+slow corner, on a decide-stage inverter, from the partial run before it). The
+worst clock pin reads 26.75 ps at the typical corner against 60 ps
+(``u_reset/banks_ready``), where top 4b read 60.9 ps, and port-register skew
+is 28.8 ps for clk and 16.2 ps for axi_clk at the slow corner, so the
+clock-pin class of section 2.2 is closed on this build. The DRC check ran
+its deck on a sample of 273 windows of 1,363, as sign-off draws them; the
+other windows were not run. The committed hand-off views of top 5 equal the
+rebuilt ones (``rebuilt``).
+
+A partial run before it (``--only slack,electrical,clocks``) had failed
+``electrical`` and ``clocks`` only on their pending rows, which held nothing
+any more, and the rows were removed.
 
 Flat timing of top 5 with bank 5 passed in both modes at both corners,
 including the bank inputs that missed in top 4b::
@@ -496,18 +520,21 @@ of 85, seven clk chains of 970 or 971) and both bank chains, the reset
 simulation, utilization, SLVT share (18.95% at the top), channels (6.000 um
 between banks), keep-out, scan enable, port nets of both netlists (536 and
 188 ports, none differ) and the abstract pins and 72 timing-model arcs of
-the top's views (``make own-checks`` parts, 3 threads).
+the top's views (``make own-checks`` parts, 3 threads). These own checks ran
+on the same build before the sign-off run, which changed nothing in it.
+
+After the sign-off run, a revised top build started from this work tree
+brought the base bank's stages up to clock tree up to date with the changed
+flow scripts (6 threads) before it was stopped: ``build/rbm_bank/base``
+now holds new databases up to ``4_cts`` beside bank 5's routed and final
+ones, which the runs above read and which were not touched. A rebuild of the
+base outline starts from synthesis.
 
 5 Unchecked and Open
 ====================
 
-- The whole ``signoff`` run of top 5 was not made, so neither the top nor
-  the base outline is signed off in this pass. The partial run covered
-  slack, electrical and clocks only. DRC, LVS, IR drop, equivalence,
-  gate-level simulation, routing and the rest have not run on top 5.
-- The hand-off views of top 5 were written and its abstract and timing
-  model arcs pass the own view checks, but sign-off has not yet held them to
-  a rebuild (``rebuilt`` runs only in the whole run).
+- Sign-off's DRC of top 5 ran on 273 of 1,363 windows (its own sample);
+  the rest of the die was not run through the deck.
 - The revised bank misses port-register skew (section 3.2), and the revised
   top reached global route only (revised top 1, 8 threads, on revised
   bank 1's views: overflow 1 on M2 after repair, setup +0.5 ps, utilization
@@ -518,10 +545,11 @@ the top's views (``make own-checks`` parts, 3 threads).
   flow with its sign-off takes about 5.5 hours on this machine, and the two
   revisions side by side would not fit the six hours that the release run
   allows without a faster route.
-- The final stage of top 5 reads hold 0.7 ps short on one scan input with
-  all corners loaded in one session, where flat timing and sign-off, one
-  corner a session, read +0.9 and +0.4 ps. The ECO stage read +4.0 ps and
-  made no hold swap, so the top's hold margin rests on 0.4 ps.
+- The final stage of top 5 reads hold 0.7 ps short on one scan input,
+  where the same database read back reads +2.27 to +3.95 ps and flat timing
+  and sign-off read +0.9 and +0.4 ps; the cause of the stage's figure was
+  not found (section 4.1). The ECO stage read +4.0 ps and made no hold
+  swap, so the top's hold margin rests on 0.4 ps.
 - The stage reports' clock-pin slews are slow-corner figures on estimated
   parasitics and read far above sign-off's typical-corner figure on
   extraction.

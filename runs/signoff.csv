@@ -38,16 +38,16 @@ rbm_top-base,bench_frees_per_cycle,2
 rbm_top-base,bench_grant_latency_max_cycles,6
 rbm_top-base,bench_window_end_ns,4623
 rbm_top-base,bench_window_start_ns,1095
-rbm_top-base,cell_area_um2,7002.5
+rbm_top-base,cell_area_um2,6782.88
 rbm_top-base,core_area_um2,132467
 rbm_top-base,die_area_um2,132710
 rbm_top-base,excepted_endpoints,60
 rbm_top-base,exceptions,5
-rbm_top-base,hold_slack_ns,0.001633
+rbm_top-base,hold_slack_ns,0.000435
 rbm_top-base,multicycles,3
 rbm_top-base,period_ns,1.176
-rbm_top-base,power_mw,153.933
-rbm_top-base,setup_slack_ns,0.017334
+rbm_top-base,power_mw,154.295
+rbm_top-base,setup_slack_ns,0.00292
 rbm_top-base,synth_cells,40863
 rbm_top-base,timed_endpoints,29540
-rbm_top-base,wire_length_um,480529
+rbm_top-base,wire_length_um,488426

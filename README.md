@@ -18,37 +18,36 @@ the keep-out and the four retry-table SRAMs east of it.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `0be946b`
-(specification, section 12.7). The figures below come from
+The base outline is **signed off**: bank 5 and top 5 each pass their whole
+`signoff` run in both modes (SIGNOFF PASS, recorded in `runs/signoff.csv`).
+The revised outline and release 1.0 are open. The RTL is frozen at commit
+`0be946b` (specification, section 12.7). The figures below come from
 `runs/closure.rst`: bank 5, revised bank 1 and top 5, all built from an empty
-build folder with the flow scripts of commit `b619d83` (hand-off views and
-records committed up to the commit that carries this README). Earlier
-records are listed in `runs/runs.rst`.
+build folder with the flow scripts of commit `b619d83`, and the top's
+sign-off run with the configuration of commit `451caa3` (records and views
+committed up to the commit that carries this README). Earlier records are
+listed in `runs/runs.rst`.
 
 - Bank 5 (base outline) passes its whole `signoff` run in both modes
   (SIGNOFF PASS, 29 checks, recorded): setup +63.4 ps, hold +5.1 ps, port
   skew 14.2 ps, utilization 44.69% against 45%, and its committed hand-off
   views equal the rebuilt ones.
+- Top 5 (base outline, on bank 5) passes its whole `signoff` run in both
+  modes (SIGNOFF PASS, 30 checks, recorded): setup +2.9 ps, hold +0.4 ps,
+  no pin over a slew limit, worst clock pin 26.75 ps against 60 ps at the
+  typical corner, port-register skew 28.8 ps, no router marker, and its
+  committed hand-off views equal the rebuilt ones. Sign-off's DRC ran on its
+  own sample of 273 of 1,363 windows.
 - Revised bank 1 (110.640 x 110.16 um) passes every check of its whole run
   but `clocks` (recorded): 32 port registers of one owned word take their
   clock 69.0 ps after the mean against 58.8 ps. Setup +112.8 ps, hold
   +5.2 ps, utilization 52.50% against 53%.
-- Top 5 (base outline) is routed with no overflow and no router marker:
-  setup +2.9 ps and fast-corner hold +0.9 ps in flat timing with bank 5, in
-  both modes. Its whole `signoff` run has not been made; a partial run
-  (`--only slack,electrical,clocks`) passed `slack` in both modes and
-  `electrical` with no pin over a limit.
-  `clocks` passed as well (worst clock pin 26.75 ps at the typical corner
-  against 60 ps, port-register skew 28.8 ps), with setup +2.9 ps and hold
-  +0.4 ps in that run.
 - The project's own checks on top 5 and bank 5 pass: flat timing (both
-  modes, slow and fast), port-register clocks, utilization, SLVT share,
-  channels, keep-out, scan enable, port nets of both netlists, abstract pins
-  and timing-model arcs of both levels, and the reset simulation.
-  The scan shift passed through all 16 chains of the final top 5 netlist and
-  both chains of bank 5.
-- The last whole `signoff` run of the top is that of top 4b (SIGNOFF OPEN,
-  `runs/second_pass.rst`).
+  modes, slow and fast; setup +2.9 ps, hold +0.9 ps), port-register clocks,
+  utilization, SLVT share, channels, keep-out, scan enable, port nets of both
+  netlists, abstract pins and timing-model arcs of both levels, and the reset
+  simulation. The scan shift passed through all 16 chains of the final
+  top 5 netlist and both chains of bank 5.
 
 The table compares each target of the specification with what has been
 measured so far.
@@ -57,9 +56,9 @@ measured so far.
 |---|---|---|---|
 | Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +63.4 ps, extracted, `signoff` | bank 5 |
 | Hold, fast corner, bank | >= 0 | +5.1 ps, extracted, `signoff` | bank 5 |
-| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +2.9 ps, extracted, flat timing with bank 5; `signoff` slack passes | top 5 |
-| Hold, fast corner, top | >= 0 | +0.9 ps, flat timing with bank 5 (bank pins +6.3 ps); `signoff` slack passes | top 5 |
-| Slew, both levels | Liberty limits | bank: none over (`signoff`); top: none over (`signoff` electrical, partial run), north port nets at most 285.8 ps of 320 ps | bank 5, top 5 |
+| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +2.9 ps, extracted, `signoff`; flat timing with bank 5 +2.9 ps | top 5 |
+| Hold, fast corner, top | >= 0 | +0.4 ps, extracted, `signoff`; flat timing with bank 5 +0.9 ps (bank pins +6.3 ps) | top 5 |
+| Slew, both levels | Liberty limits | bank: none over (`signoff`); top: none over (`signoff`), north port nets at most 285.8 ps of 320 ps | bank 5, top 5 |
 | Routing | no overflow, no marker | bank: 0 and 0; top: 0 and 0 | bank 5, top 5 |
 | Admissions per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Frees per cycle | 2.0 | 2.0 | bench `+test=workload` |
@@ -68,12 +67,12 @@ measured so far.
 | Partition utilization, revised | 53% | 52.50% routed | revised bank 1, own check |
 | Channels between partitions | <= 10 um | 6.000 um between banks, 1.968 um inside the bank | own channel check, top 5 |
 | SLVT share, bank / top | <= 32% | 14.02% / 18.95% routed | own SLVT check, bank 5, top 5 |
-| Static IR drop, bank / top | 1.0% / 1.5% | 0.37% (bank 5: `signoff` ir passes) / 0.95% | bank 5, top 4b |
-| Layers | M1-M6 bank, M1-M7 top | both pass `signoff` routing | bank 5, top 4b |
+| Static IR drop, bank / top | 1.0% / 1.5% | 0.37% / 0.95% (VDD, 6.66 mV at u_bank2), `signoff` | bank 5, top 5 |
+| Layers | M1-M6 bank, M1-M7 top | both pass `signoff` routing | bank 5, top 5 |
 | Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear of cells and of M1-M4 shapes on the routed top | own keep-out check, top 5 |
 | Scan chains | <= 1,000 flops (top), axi_clk alone | 971 at most, 85 on chain 8 (axi_clk) | floorplan check, top 5 |
-| Mutants caught, bank / top | 85% of 30, 70% of 20 | caught at both levels as the bars require (`signoff` mutants passes) | bank 5, top 4b |
-| Coverage, bank / top | 90% lines and branches | at least 90% at both levels (`signoff` coverage passes) | bank 5, top 4b |
+| Mutants caught, bank / top | 85% of 30, 70% of 20 | caught at both levels as the bars require (`signoff` mutants passes) | bank 5, top 5 |
+| Coverage, bank / top | 90% lines and branches | at least 90% at both levels (`signoff` coverage passes) | bank 5, top 5 |
 | Revised pins and keep-out | N, E, W pins unchanged | not yet compared on a routed revised top (revised top 1 reached global route only) | revised top 1 |
 
 Power of the bank is 30.08 mW in the workload run (bank 5 `signoff`); the
@@ -86,15 +85,13 @@ Closed: the specification with its review table, the two Murphi models
 (`make model`), the RTL (frozen), the self-checking bench with a runner that
 shows each planted fault caught (`make own-bench-faults`), the constraints of
 both modes, the outline at RTL freeze, the flow of both levels through GDS,
-the bank's sign-off in the base outline, the hand-off text views of bank 5,
+the sign-off of both levels in the base outline, the hand-off text views of bank 5,
 revised bank 1 and top 5 (`handoff/`), and the closure classes of the north
 input slew, the top's hold repair (1,173 hold buffers against 4,177), the
 hold across the bank boundary and the bank utilization.
 
 Open, each listed in `signoff/pending` where a check reports it:
 
-- The whole `signoff` run of top 5 has not been made, so the top is not
-  signed off.
 - Revised bank 1 misses the port-register skew by 10.2 ps at one owned
   word, whose leaf buffer stands at the far end of a long branch net of the
   clock tree (`runs/closure.rst`, section 3.2).
