@@ -263,10 +263,10 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
    * - `closure`_ top 5
      - ``rbm_top``
      - base, 460.80 x 288.00 um
-     - GDS, ``signoff`` slack, electrical and clocks only
+     - GDS, ``signoff`` whole, SIGNOFF PASS
      - +2.9
      - 0
-     - +0.9
+     - +0.4
      - 0
      - 0
      - 46,442
