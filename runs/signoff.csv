@@ -21,18 +21,18 @@ rbm_bank-revised,bench_frees_per_cycle,2
 rbm_bank-revised,bench_grant_latency_max_cycles,6
 rbm_bank-revised,bench_window_end_ns,4623
 rbm_bank-revised,bench_window_start_ns,1095
-rbm_bank-revised,cell_area_um2,2712.97
+rbm_bank-revised,cell_area_um2,2711.22
 rbm_bank-revised,core_area_um2,11945.6
 rbm_bank-revised,die_area_um2,12188.1
 rbm_bank-revised,excepted_endpoints,0
 rbm_bank-revised,exceptions,1
-rbm_bank-revised,hold_slack_ns,0.005212
+rbm_bank-revised,hold_slack_ns,0.009474
 rbm_bank-revised,period_ns,1.176
-rbm_bank-revised,power_mw,30.0968
-rbm_bank-revised,setup_slack_ns,0.112786
+rbm_bank-revised,power_mw,30.0961
+rbm_bank-revised,setup_slack_ns,0.118048
 rbm_bank-revised,synth_cells,17202
 rbm_bank-revised,timed_endpoints,13244
-rbm_bank-revised,wire_length_um,140263
+rbm_bank-revised,wire_length_um,140261
 rbm_top-base,bench_admissions_per_cycle,2
 rbm_top-base,bench_frees_per_cycle,2
 rbm_top-base,bench_grant_latency_max_cycles,6
