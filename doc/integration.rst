@@ -577,16 +577,18 @@ The views have the following limits.
 12 Known Misses
 ===============
 
-The block is not signed off. The misses below are open today in the sign-off
-pending list and in the project's status, and the list will be updated at
-release.
+The base outline is signed off at both levels (bank 5 and top 5, whole
+sign-off runs in both modes). The revised outline is not: its bank passes
+(revised bank 2), its top does not yet. The misses below are open today in
+the sign-off pending list and in the project's status, and the list will be
+updated at release.
 
-* The whole sign-off run of the routed base top (top 5) has not been made.
-  Its slack, electrical and clock checks passed in a partial run, with setup
-  +2.9 ps and hold +0.4 ps.
-* The revised bank misses the port-register skew limit by 10.2 ps at one
-  owned word (revised bank 1), and the revised top has not been routed, so
-  the revised outline has no top views and its exit check has not run.
+* The revised top has no whole sign-off run yet, so the revised outline's
+  top views and exit check stand on the run named in the project's status.
+* The revised bank buffers the clock pin of its far SRAM (``u_desc2``) on a
+  branch of its own, which the base bank does not; the base bank's port
+  registers are within 14.2 ps without it. The two revisions' bank trees
+  therefore differ by that one buffer.
 * Top mutant 6 (bit 2 of lane 0's ``update_retried_class`` flip-flop stuck
   at 0) survives all testbench runs, and no proof has decided whether the
   ports can reach it.
