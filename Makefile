@@ -57,19 +57,51 @@ ci-floorplan:
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off (outside CI, hours)
 # ----------------------------------------------------------------------------
-# Both levels to GDS and their hand-off views, then the whole sign-off run of
-# each level, bank first because the top's run needs the bank's, then the
-# project's own checks and, for the revised outline, its exit check.
-# Every step runs, and the target fails if any of them failed.
-.PHONY: signoff handoff
+# make signoff: both revisions from the committed files, side by side on the
+# machine's 15 cores with every thread count pinned, in three steps.
+#  1. The base bank's synthesis, which both banks start from.
+#  2. The base bank to its views and the base top's synthesis (which reads
+#     them), beside the revised bank to its views.
+#  3. Each revision's tops, hand-off views, whole sign-off run of each level
+#     (bank first, because the top's run needs the bank's) and own checks,
+#     side by side; then the revised outline's exit check, which reads both
+#     routed tops.
+# Each bank keeps the thread count it was built with (base 8, revised 6),
+# and each top gets 7. Every step runs, and the target fails if any failed.
+# Logs of step 2 and 3 are in build/signoff-*.log; each stream runs its
+# own steps one at a time (-j1).
+SIGNOFF_BANK_THREADS_base    := 8
+SIGNOFF_BANK_THREADS_revised := 6
+SIGNOFF_TOP_THREADS          := 7
+signoff_env = VARIANT=$(1) THREADS=$(SIGNOFF_BANK_THREADS_$(1)) TOP_THREADS=$(SIGNOFF_TOP_THREADS)
+
+.PHONY: signoff signoff-views-base signoff-views-revised signoff-base signoff-revised signoff-one
 
 signoff:
-	$(MAKE) VARIANT=$(VARIANT) handoff-views
+	mkdir -p $(OUT)
+	$(MAKE) $(call signoff_env,base) bank-synth
 	status=0; \
-	signoff run signoff/rbm_bank.toml -D variant=$(VARIANT) || status=1; \
-	signoff run signoff/rbm_top.toml -D variant=$(VARIANT) || status=1; \
+	$(MAKE) -k -j2 signoff-views-base signoff-views-revised || status=1; \
+	$(MAKE) -k -j2 signoff-base signoff-revised || status=1; \
+	$(MAKE) exit-revised || status=1; \
+	exit $$status
+
+signoff-views-base:
+	$(MAKE) -j1 $(call signoff_env,base) top-synth > $(OUT)/signoff-views-base.log 2>&1
+signoff-views-revised:
+	$(MAKE) -j1 $(call signoff_env,revised) bank-views > $(OUT)/signoff-views-revised.log 2>&1
+signoff-base signoff-revised: signoff-%:
+	$(MAKE) -j1 $(call signoff_env,$*) signoff-one > $(OUT)/signoff-$*.log 2>&1
+
+# One revision after step 2: its tops to GDS, hand-off views, sign-off runs
+# and own checks. The revised top copies the base top's synthesis, which
+# step 2 has made.
+signoff-one:
+	$(MAKE) $(if $(filter revised,$(VARIANT)),-o top-synth) handoff-views
+	status=0; \
+	signoff run signoff/rbm_bank.toml -D variant=$(VARIANT) -j $(TOP_THREADS) || status=1; \
+	signoff run signoff/rbm_top.toml -D variant=$(VARIANT) -j $(TOP_THREADS) || status=1; \
 	$(MAKE) VARIANT=$(VARIANT) own-checks || status=1; \
-	$(if $(filter revised,$(VARIANT)),$(MAKE) exit-revised || status=1;) \
 	exit $$status
 
 # Views of one revision (VARIANT=base or revised) for the chip, written to

@@ -130,7 +130,8 @@ Other targets:
 | `make trial-revised` | both levels floorplanned in the revised outline, pin comparison |
 | `make bank-views VARIANT=base` | bank to GDS and its abstract and per-corner Liberty views |
 | `make top-final VARIANT=base` | bank views, then the top to GDS |
-| `make signoff VARIANT=base` | both levels from a clean build to GDS and their hand-off views, the whole `signoff` run of each level, and the own checks (hours, outside CI); `VARIANT=revised` adds the exit check |
+| `make signoff` | both revisions side by side from the committed files, threads pinned (banks 8 and 6, tops 7): both levels of each to GDS and their hand-off views, the whole `signoff` run of each level, the own checks, then the revised outline's exit check (hours, outside CI; written for release 1.0 and so far only dry-run with `make -n`) |
+| `make signoff-one VARIANT=base` | the same for one revision whose banks and base top synthesis are built |
 | `make handoff VARIANT=base` | GDS, abstracts, timing models, netlists, SPEF, SDC and pin tables of both levels in `build/handoff/base`, the text views and manifests copied to `handoff/base` |
 | `make own-checks` | the project's own checks on the final databases (`OWN_STAGE` for an earlier stage) |
 | `make own-faults` | each own check on its bad input from `tests/cases/own` |
