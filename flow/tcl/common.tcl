@@ -356,10 +356,22 @@ proc read_constraints {mode {sdc ""}} {
 # A 20% slew and capacitance margin covers the rise from the global-route
 # estimate to extraction: both levels of the first full pass ended over the
 # 0.32 ns limit on nets that global route had read under it.
+# At the top, a single driver may still face a long wire after repair: in
+# revised top 2, BUFx2 placement buffers drove 230 um to a bank and an
+# OA21x2 165 um, and read 329 to 362 ps at the slow corner after extraction
+# against 320 ps, though repair on global-route parasitics had passed them
+# with its 20% margin. The top's repair therefore also bounds each wire to
+# 160 um, just over the length at which the resizer finds a buffer pays
+# for itself (151 um); on the placed revised top 2 it found 59 such wires
+# and inserted 166 buffers on 107 nets (with the slew repair). It has not
+# yet been through a routed build.
+set repair_wire_bound [dict get {rbm_bank {} rbm_top {-max_wire_length 160}} $level]
+
 proc repair_electrical {} {
+  global repair_wire_bound
   set held [expr {$::env(RBM_MODE) eq "shift"}]
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 20 -cap_margin 20 {*}$repair_wire_bound
   set_case_analysis $held [get_ports scan_en]
 }
 
