@@ -446,7 +446,12 @@ Second Full Pass, section 3.1). In the base outline bank 4 dropped 0.37%
 (2.6 mV), and top 4 dropped 0.95% on ``VDD`` and 0.94% on ``VSS`` (6.66 mV,
 at ``u_bank2``), in their sign-off runs (same record, sections 3.1 and 4.3).
 The power check of top 4 read 153.9 mW. These figures rest on the typical-only
-SRAM model and are estimates. The revised outline has no IR figure.
+SRAM model and are estimates. In the base outline's closing runs, top 5
+dropped 0.95% on ``VDD`` (6.66 mV at ``u_bank2``) and read 154.3 mW (run
+record Closure, section 4.2). In the revised outline, revised bank 2's run
+read 30.10 mW, and revised top 2 dropped 1.09% on ``VDD`` and 1.08% on
+``VSS`` (7.62 mV at ``u_bank2``) and read 154.5 mW (run record Revised
+Outline, section 3.5).
 
 9 Keep-Out
 ==========
@@ -500,8 +505,10 @@ cells and of M1 to M4 shapes. ``make handoff VARIANT=revised`` runs that
 check after the views are written and fails when it fails. A floorplan trial in
 this outline kept all 500 west, east and north pins at their chip coordinates,
 edge and layer, and the keep-out box unchanged (run record Second Full Pass,
-section 5). The figures of this section are otherwise computed from the flow
-scripts, because the revised outline has not been routed.
+section 5). On the routed tops (top 5 and revised top 2) the exit check
+passes: the 500 pins keep their chip coordinates, edge, layer and size, and
+the revised keep-out holds no cell and no M1 to M4 shape (run record Revised
+Outline, section 3.5).
 
 11 Views
 ========
@@ -583,8 +590,11 @@ sign-off runs in both modes). The revised outline is not: its bank passes
 the sign-off pending list and in the project's status, and the list will be
 updated at release.
 
-* The revised top has no whole sign-off run yet, so the revised outline's
-  top views and exit check stand on the run named in the project's status.
+* Revised top 2 is not signed off: four pins are over the 320 ps slew
+  limit (worst 361.6 ps), each a single driver on 159 to 230 um of wire, and
+  flat timing with revised bank 2 misses hold at the fast corner by 4.1 ps
+  at ``u_bank1``'s header inputs. Its other sign-off checks pass, and so
+  does the exit check (run record Revised Outline, sections 3.3 to 3.5).
 * The revised bank buffers the clock pin of its far SRAM (``u_desc2``) on a
   branch of its own, which the base bank does not; the base bank's port
   registers are within 14.2 ps without it. The two revisions' bank trees

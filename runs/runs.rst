@@ -284,6 +284,30 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 46,692
      - 7,001.5
      - 52.03% (banks as macros)
+   * - `revised`_ revised bank 2
+     - ``rbm_bank``
+     - revised, 110.640 x 110.16 um
+     - GDS, ``signoff`` whole, SIGNOFF PASS
+     - +118.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 18,410
+     - 2,758.6
+     - 52.49%
+   * - `revised`_ revised top 2
+     - ``rbm_top``
+     - revised, 460.80 x 244.80 um
+     - GDS, ``signoff`` whole, SIGNOFF OPEN (electrical)
+     - +20.0
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 46,610
+     - 7,000.3
+     - 52.02% (banks as macros)
 
 .. _first_placement: first_placement.rst
 .. _revised_trial: revised_trial.rst
@@ -292,3 +316,4 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
 .. _freeze_outline: freeze_outline.rst
 .. _second_pass: second_pass.rst
 .. _closure: closure.rst
+.. _revised: revised.rst

@@ -51,3 +51,21 @@ rbm_top-base,setup_slack_ns,0.00292
 rbm_top-base,synth_cells,40863
 rbm_top-base,timed_endpoints,29540
 rbm_top-base,wire_length_um,488426
+rbm_top-revised,bench_admissions_per_cycle,2
+rbm_top-revised,bench_frees_per_cycle,2
+rbm_top-revised,bench_grant_latency_max_cycles,6
+rbm_top-revised,bench_window_end_ns,4623
+rbm_top-revised,bench_window_start_ns,1095
+rbm_top-revised,cell_area_um2,6810.08
+rbm_top-revised,core_area_um2,112566
+rbm_top-revised,die_area_um2,112804
+rbm_top-revised,excepted_endpoints,60
+rbm_top-revised,exceptions,5
+rbm_top-revised,hold_slack_ns,0.002668
+rbm_top-revised,multicycles,3
+rbm_top-revised,period_ns,1.176
+rbm_top-revised,power_mw,154.541
+rbm_top-revised,setup_slack_ns,0.019966
+rbm_top-revised,synth_cells,40863
+rbm_top-revised,timed_endpoints,29540
+rbm_top-revised,wire_length_um,518859

@@ -20,12 +20,18 @@ the keep-out and the four retry-table SRAMs east of it.
 
 The base outline is **signed off**: bank 5 and top 5 each pass their whole
 `signoff` run in both modes (SIGNOFF PASS, recorded in `runs/signoff.csv`).
-The revised outline and release 1.0 are open. The RTL is frozen at commit
-`0be946b` (specification, section 12.7). The figures below come from
-`runs/closure.rst`: bank 5, revised bank 1 and top 5, all built from an empty
-build folder with the flow scripts of commit `b619d83`, and the top's
-sign-off run with the configuration of commit `451caa3` (records and views
-committed up to the commit that carries this README). Earlier records are
+In the revised outline the bank is signed off and the top is open on four
+slew pins. Release 1.0 has not been made. The RTL is frozen at commit
+`0be946b` (specification, section 12.7).
+
+The base figures come from `runs/closure.rst`: bank 5 and top 5, built from
+an empty build folder with the flow scripts of commit `b619d83`, and the
+top's sign-off run with the configuration of commit `451caa3`. The revised
+figures come from `runs/revised.rst`: revised bank 2 and revised top 2,
+built with the flow scripts of commit `81b5d95`. The flow at the head of the
+repository adds a wire-length bound to the top's electrical repair (commit
+`5029f17`), which no routed build has used yet. Records and views are
+committed up to the commit that carries this README; earlier records are
 listed in `runs/runs.rst`.
 
 - Bank 5 (base outline) passes its whole `signoff` run in both modes
@@ -38,16 +44,24 @@ listed in `runs/runs.rst`.
   typical corner, port-register skew 28.8 ps, no router marker, and its
   committed hand-off views equal the rebuilt ones. Sign-off's DRC ran on its
   own sample of 273 of 1,363 windows.
-- Revised bank 1 (110.640 x 110.16 um) passes every check of its whole run
-  but `clocks` (recorded): 32 port registers of one owned word take their
-  clock 69.0 ps after the mean against 58.8 ps. Setup +112.8 ps, hold
-  +5.2 ps, utilization 52.50% against 53%.
-- The project's own checks on top 5 and bank 5 pass: flat timing (both
-  modes, slow and fast; setup +2.9 ps, hold +0.9 ps), port-register clocks,
-  utilization, SLVT share, channels, keep-out, scan enable, port nets of both
-  netlists, abstract pins and timing-model arcs of both levels, and the reset
-  simulation. The scan shift passed through all 16 chains of the final
-  top 5 netlist and both chains of bank 5.
+- Revised bank 2 (110.640 x 110.16 um) passes its whole run in both modes
+  (SIGNOFF PASS, recorded): setup +118.0 ps, hold +9.5 ps, port-register
+  skew 30.8 ps against 58.8 ps (revised bank 1: 69.0 ps, fixed by a buffer
+  on its far SRAM clock pin), utilization 52.49% against 53%.
+- Revised top 2 (460.80 x 244.80 um, on revised bank 2) is routed with no
+  overflow and no marker, in 78 minutes of detailed routing against 173 for
+  top 5, after a new derating of the top's lower layers in global routing.
+  Its whole `signoff` run (recorded) is SIGNOFF OPEN: 29 checks pass (setup
+  +20.0 ps, hold +2.7 ps, IR 1.09%), and `electrical` is open on four pins
+  at 330 to 362 ps against 320 ps, each a single driver on 159 to 230 um of
+  wire. The revised outline's exit check passes: all 500 west, east and
+  north pins keep their chip coordinates, and the keep-out is clear.
+- The project's own checks pass on the base build (top 5 and bank 5) and on
+  the revised build except flat hold: flat timing of revised top 2 misses
+  hold at the fast corner by 4.1 ps (func) and 0.2 ps (shift) at the header
+  inputs of `u_bank1`, where the top on the bank's views reads +3.5 ps.
+  Scan shift passes through all 16 chains of both final tops and both
+  chains of both banks.
 
 The table compares each target of the specification with what has been
 measured so far.
@@ -60,11 +74,13 @@ measured so far.
 | Hold, fast corner, top | >= 0 | +0.4 ps, extracted, `signoff`; flat timing with bank 5 +0.9 ps (bank pins +6.3 ps) | top 5 |
 | Slew, both levels | Liberty limits | bank: none over (`signoff`); top: none over (`signoff`), north port nets at most 285.8 ps of 320 ps | bank 5, top 5 |
 | Routing | no overflow, no marker | bank: 0 and 0; top: 0 and 0 | bank 5, top 5 |
+| Core period and hold, revised top | WNS >= 0, hold >= 0 | setup +20.0 ps, hold +2.7 ps (`signoff`); flat hold -4.1 ps at the fast corner | revised top 2 |
+| Slew, revised top | Liberty limits | 4 pins over, worst 361.6 ps of 320 ps (`signoff` electrical open) | revised top 2 |
 | Admissions per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Frees per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Request to grant or NACK | <= 8 cycles | 6 cycles | bench `+test=workload` |
 | Partition utilization, base | 45% | 44.69% routed | bank 5, own check |
-| Partition utilization, revised | 53% | 52.50% routed | revised bank 1, own check |
+| Partition utilization, revised | 53% | 52.49% routed | revised bank 2, own check |
 | Channels between partitions | <= 10 um | 6.000 um between banks, 1.968 um inside the bank | own channel check, top 5 |
 | SLVT share, bank / top | <= 32% | 14.02% / 18.95% routed | own SLVT check, bank 5, top 5 |
 | Static IR drop, bank / top | 1.0% / 1.5% | 0.37% / 0.95% (VDD, 6.66 mV at u_bank2), `signoff` | bank 5, top 5 |
@@ -73,7 +89,7 @@ measured so far.
 | Scan chains | <= 1,000 flops (top), axi_clk alone | 971 at most, 85 on chain 8 (axi_clk) | floorplan check, top 5 |
 | Mutants caught, bank / top | 85% of 30, 70% of 20 | caught at both levels as the bars require (`signoff` mutants passes) | bank 5, top 5 |
 | Coverage, bank / top | 90% lines and branches | at least 90% at both levels (`signoff` coverage passes) | bank 5, top 5 |
-| Revised pins and keep-out | N, E, W pins unchanged | not yet compared on a routed revised top (revised top 1 reached global route only) | revised top 1 |
+| Revised pins and keep-out | N, E, W pins unchanged | 500 pins unchanged in chip coordinates, keep-out clear (exit check passes) | top 5, revised top 2 |
 
 Power of the bank is 30.08 mW in the workload run (bank 5 `signoff`); the
 SRAMs are modelled by a typical view only, so timing and power across them
@@ -85,24 +101,26 @@ Closed: the specification with its review table, the two Murphi models
 (`make model`), the RTL (frozen), the self-checking bench with a runner that
 shows each planted fault caught (`make own-bench-faults`), the constraints of
 both modes, the outline at RTL freeze, the flow of both levels through GDS,
-the sign-off of both levels in the base outline, the hand-off text views of bank 5,
-revised bank 1 and top 5 (`handoff/`), and the closure classes of the north
-input slew, the top's hold repair (1,173 hold buffers against 4,177), the
-hold across the bank boundary and the bank utilization.
+the sign-off of both levels in the base outline and of the bank in the
+revised outline, the revised outline's exit check, the hand-off text views
+of bank 5, top 5, revised bank 2 and revised top 2 (`handoff/`), and the
+closure classes of the north input slew, the top's hold repair (1,173 hold
+buffers against 4,177), the hold across the bank boundary and the bank
+utilization.
 
 Open, each listed in `signoff/pending` where a check reports it:
 
-- Revised bank 1 misses the port-register skew by 10.2 ps at one owned
-  word, whose leaf buffer stands at the far end of a long branch net of the
-  clock tree (`runs/closure.rst`, section 3.2).
-- The revised top reached global route only (revised top 1: overflow 1 on
-  M2 after repair, setup +0.5 ps), so the revised outline has no routed
-  top, no exit check run and no top views.
+- Revised top 2: four pins over the slew limit (`signoff` electrical) and
+  flat hold -4.1 ps at the fast corner on `u_bank1`'s header inputs
+  (`runs/revised.rst`, sections 3.3 and 3.4). The flow now bounds the top's
+  wires to 160 um in electrical repair; no routed build has used it yet.
+- `make signoff`, which rebuilds both revisions side by side for the
+  release, has only been dry-run; release 1.0 has not been made. The base
+  top has not been routed with the new global-route derating.
 - The ECO stage still repairs by cell flavour swaps only. Its path that adds
   cells routes a bank to no marker but moves one untouched wire, which the
   stage rejects (`runs/eco_stage.rst`, section 6).
 - Top mutant 6 survives, with the written argument in `signoff/pending`.
-- Release 1.0 has not been made.
 
 ## Use
 
