@@ -131,8 +131,9 @@ and 2, and every run asserts the latency bound.
      - Utilization is measured on the routed layout, and both outlines are
        sized from the routed cell and tap area of the first full pass.
      - own utilization check on the routed layout: bank 5 fills 44.69% of
-       its core against 45%, and revised bank 1 fills 52.50% against 53%
-       (run record Closure, section 3.3).
+       its core against 45% (run record Closure, section 3.3), and revised
+       bank 2 fills 52.49% against 53% (run record Revised Outline,
+       section 2.3).
    * - C1
      - Class 2 had 10 of a quota of 10 in use, and a source of class 2 was
        NACKed for the quota and listed. A free of another class lifted the

@@ -540,6 +540,8 @@ base outline starts from synthesis.
   bank 1's views: overflow 1 on M2 after repair, setup +0.5 ps, utilization
   52.03% with the banks as macros). Its stages were run at 8 threads where
   the committed default is 12, so they are not a reference for a rebuild.
+  Both are followed up in the run record Revised Outline (revised bank 2
+  signed off, revised top 2 routed).
 - The top's detailed route took 173 minutes, most of its last hour on one
   thread for a few markers in single tiles, so one revision of the whole
   flow with its sign-off takes about 5.5 hours on this machine, and the two
