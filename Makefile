@@ -58,24 +58,30 @@ ci-floorplan:
 # Sign-off and hand-off (outside CI, hours)
 # ----------------------------------------------------------------------------
 # make signoff: both revisions from the committed files, side by side on the
-# machine's 15 cores with every thread count pinned, in three steps.
+# machine's 15 cores with every thread count pinned, in four steps.
 #  1. The base bank's synthesis, which both banks start from.
-#  2. The base bank to its views and the base top's synthesis (which reads
-#     them), beside the revised bank to its views.
-#  3. Each revision's tops, hand-off views, whole sign-off run of each level
-#     (bank first, because the top's run needs the bank's) and own checks,
-#     side by side; then the revised outline's exit check, which reads both
-#     routed tops.
+#  2. The base bank to its hand-off views and the base top's synthesis (which
+#     reads them), beside the revised bank to its hand-off views.
+#  3. For each revision, side by side: the bank's whole sign-off run (2
+#     cores) beside the top to GDS and its hand-off views.
+#  4. For each revision, side by side: the top's whole sign-off run (6 cores)
+#     beside the own checks (2 threads); then the revised outline's exit
+#     check, which reads both routed tops.
 # Each bank keeps the thread count it was built with (base 8, revised 6),
 # and each top gets 7. Every step runs, and the target fails if any failed.
-# Logs of step 2 and 3 are in build/signoff-*.log; each stream runs its
-# own steps one at a time (-j1).
+# Each sign-off run is recorded in runs/signoff.csv. RELEASE=1 applies the
+# release bars (signoff run --release). The committed hand-off views are
+# left as they are, so each sign-off run holds them to this build; with
+# HANDOFF_UPDATE=1 the built views replace them first. Logs of steps 2 to 4
+# are in build/signoff-*.log; each stream runs its own steps one at a time.
 SIGNOFF_BANK_THREADS_base    := 8
 SIGNOFF_BANK_THREADS_revised := 6
 SIGNOFF_TOP_THREADS          := 7
+SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
 signoff_env = VARIANT=$(1) THREADS=$(SIGNOFF_BANK_THREADS_$(1)) TOP_THREADS=$(SIGNOFF_TOP_THREADS)
 
-.PHONY: signoff signoff-views-base signoff-views-revised signoff-base signoff-revised signoff-one
+.PHONY: signoff signoff-views-base signoff-views-revised signoff-base signoff-revised signoff-one \
+        signoff-one-bank signoff-one-top signoff-one-topcheck signoff-one-own
 
 signoff:
 	mkdir -p $(OUT)
@@ -87,28 +93,35 @@ signoff:
 	exit $$status
 
 signoff-views-base:
-	$(MAKE) -j1 $(call signoff_env,base) top-synth > $(OUT)/signoff-views-base.log 2>&1
+	$(MAKE) -j1 $(call signoff_env,base) handoff-bank top-synth > $(OUT)/signoff-views-base.log 2>&1
 signoff-views-revised:
-	$(MAKE) -j1 $(call signoff_env,revised) bank-views > $(OUT)/signoff-views-revised.log 2>&1
+	$(MAKE) -j1 $(call signoff_env,revised) handoff-bank > $(OUT)/signoff-views-revised.log 2>&1
 signoff-base signoff-revised: signoff-%:
 	$(MAKE) -j1 $(call signoff_env,$*) signoff-one > $(OUT)/signoff-$*.log 2>&1
 
-# One revision after step 2: its tops to GDS, hand-off views, sign-off runs
-# and own checks. The revised top copies the base top's synthesis, which
-# step 2 has made.
+# One revision after step 2 (steps 3 and 4). The revised top copies the
+# base top's synthesis, which step 2 has made, so make is told not to
+# remake it.
 signoff-one:
-	$(MAKE) $(if $(filter revised,$(VARIANT)),-o top-synth) handoff-views
 	status=0; \
-	signoff run signoff/rbm_bank.toml -D variant=$(VARIANT) -j $(TOP_THREADS) || status=1; \
-	signoff run signoff/rbm_top.toml -D variant=$(VARIANT) -j $(TOP_THREADS) || status=1; \
-	$(MAKE) VARIANT=$(VARIANT) own-checks || status=1; \
+	$(MAKE) -k -j2 --output-sync=target signoff-one-bank signoff-one-top || status=1; \
+	$(MAKE) -k -j2 --output-sync=target signoff-one-topcheck signoff-one-own || status=1; \
 	exit $$status
+signoff-one-bank:
+	signoff run signoff/rbm_bank.toml -D variant=$(VARIANT) -j 2 $(SIGNOFF_FLAGS)
+signoff-one-top:
+	$(MAKE) $(if $(filter revised,$(VARIANT)),-o top-synth) handoff-top
+signoff-one-topcheck:
+	signoff run signoff/rbm_top.toml -D variant=$(VARIANT) -j 6 $(SIGNOFF_FLAGS)
+signoff-one-own:
+	$(MAKE) VARIANT=$(VARIANT) OWN_THREADS=2 own-checks
 
 # Views of one revision (VARIANT=base or revised) for the chip, written to
-# build/handoff/VARIANT with the text views and manifests in handoff/VARIANT.
-# The revised outline is handed off only once it passes its exit check.
+# build/handoff/VARIANT, and copied with the manifests over the committed
+# ones in handoff/VARIANT. The revised outline is handed off only once it
+# passes its exit check.
 handoff:
-	$(MAKE) VARIANT=$(VARIANT) handoff-views
+	$(MAKE) VARIANT=$(VARIANT) HANDOFF_UPDATE=1 handoff-views
 	$(if $(filter revised,$(VARIANT)),$(MAKE) exit-revised)
 
 -include flow/flow.mk

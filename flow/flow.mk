@@ -236,12 +236,16 @@ endef
 # Hand-off
 # ----------------------------------------------------------------------------
 # GDS with fillers, abstract, timing models, netlist, SPEF, SDC and pin order
-# of each level, under the level's name in build/handoff/VARIANT. The text
-# views are copied to handoff/VARIANT, where sign-off holds them equal to a
-# fresh build, and the manifest stands for the layouts, netlists and SPEF,
-# which are not committed.
+# of each level, under the level's name in build/handoff/VARIANT, with the
+# text views in build/handoff/VARIANT/text and a manifest that stands for the
+# layouts, netlists and SPEF, which are not committed. Sign-off holds the
+# committed text views in handoff/VARIANT equal to the ones just built
+# ([[rebuilt]]). Only HANDOFF_UPDATE=1 (make handoff) copies the built views
+# and manifest over the committed ones; make signoff leaves them, so that a
+# build that does not repeat the committed views fails its sign-off run.
 HANDOFF        := build/handoff/$(VARIANT)
 HANDOFF_COMMIT := handoff/$(VARIANT)
+HANDOFF_UPDATE ?=
 
 # $(call handoff_pins,LEVEL): pin order of the final layout
 define handoff_pins
@@ -272,10 +276,11 @@ define handoff_level
 	done
 	cp build/$(1)/$(VARIANT)/reports/6_final.pins.tsv $(HANDOFF)/$(1)/$(1)_pins.tsv
 	python3 flow/scripts/handoff_manifest.py $(HANDOFF) $(VARIANT) $(1) > $(HANDOFF)/$(1).manifest
-	rm -f $(HANDOFF)/text/$(1)[._]* $(HANDOFF_COMMIT)/$(1)[._]*
+	rm -f $(HANDOFF)/text/$(1)[._]*
 	cp $(HANDOFF)/$(1)/*.lef $(HANDOFF)/$(1)/*.lib $(HANDOFF)/$(1)/*.sdc $(HANDOFF)/$(1)/*_pins.tsv $(HANDOFF)/text/
-	cp $(HANDOFF)/text/$(1)[._]* $(HANDOFF)/$(1).manifest $(HANDOFF_COMMIT)/
-	ls -l $(HANDOFF)/$(1) $(HANDOFF_COMMIT)
+	$(if $(filter 1,$(HANDOFF_UPDATE)),rm -f $(HANDOFF_COMMIT)/$(1)[._]*; \
+	  cp $(HANDOFF)/text/$(1)[._]* $(HANDOFF)/$(1).manifest $(HANDOFF_COMMIT)/)
+	ls -l $(HANDOFF)/$(1) $(HANDOFF)/text
 endef
 
 .PHONY: bank-cts bank-grt bank-route bank-eco bank-final top-cts top-grt top-route top-eco top-final top-views \

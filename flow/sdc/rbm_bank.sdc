@@ -77,10 +77,14 @@ set outside [at_mean_arrival clk]
 # Hold budget at the inputs. Flat timing of top 4b with bank 4 read hold at
 # the input free_lane of u_bank3 6.0 ps worse than the top alone at the fast
 # corner (-4.4 against +1.6 ps), because the bank's registers take their
-# clock later in the flat netlist than in the bank's own timing view. The
-# bank holds each input 10 ps before its registers' mean arrival, the gap
-# and 4 ps beside it, and the top's view of each input arc eases to match.
-set hold_budget 10
+# clock later in the flat netlist than in the bank's own timing view; with
+# revised top 2 on revised bank 2 the gap was 7.6 ps (-4.1 against +3.5 ps
+# at u_bank1's pop_header inputs), after routing had taken about 18 ps of
+# hold from those top paths against global route. The bank holds each input
+# 20 ps before its registers' mean arrival, and the top's view of each input
+# arc eases to match, so the bank's own hold repair carries what the top's
+# routed clock tree and the flat netlist take.
+set hold_budget 20
 
 # Reset, watermark and status
 set_input_delay  {*}$outside -max $input_share [get_ports {rst_n bank_wm*}]
