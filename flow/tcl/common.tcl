@@ -126,11 +126,30 @@ set hold_margin    [dict get {rbm_bank 10 rbm_top 15} $level]
 # The platform bars every *xp* cell. Its HB delay cells give more hold delay
 # per area than the BUFx2 that hold repair takes otherwise (1,031 of them in
 # bank 4), so they are freed for hold repair alone.
+#
+# At the top, the inputs of the banks are repaired to 15 ps more than the
+# rest. In revised top 2, u_bank1's pop_header inputs held +15.2 ps on the
+# bank's views at global route, -3.2 ps once routed and extracted (the top's
+# own tree came about 18 ps earlier against the bank branch), and flat
+# timing read 7.6 ps below the views. The extra margin is a hold uncertainty
+# on the banks' clock pins during repair alone: the SDC's 8 ps and 15 ps
+# more (the clock pin's value replaces the clock's for checks clocked there;
+# on revised top 2's global route it took that pin from +15.2 to +0.2 ps).
+# Reports and sign-off read the SDC alone.
+set bank_pin_hold_uncertainty 23
+
 proc repair_hold {} {
-  global hold_margin
+  global hold_margin level bank_pin_hold_uncertainty
+  set bank_clocks [expr {$level eq "rbm_top" ? [get_pins u_bank*/clk] : {}}]
+  if {[llength $bank_clocks]} {
+    set_clock_uncertainty -hold $bank_pin_hold_uncertainty $bank_clocks
+  }
   unset_dont_use HB1xp67_ASAP7*
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use HB1xp67_ASAP7*
+  if {[llength $bank_clocks]} {
+    unset_clock_uncertainty -hold $bank_clocks
+  }
 }
 
 # ----------------------------------------------------------------------------
