@@ -100,8 +100,8 @@ signoff-base signoff-revised: signoff-%:
 	$(MAKE) -j1 $(call signoff_env,$*) signoff-one > $(OUT)/signoff-$*.log 2>&1
 
 # One revision after step 2 (steps 3 and 4). The revised top copies the
-# base top's synthesis, which step 2 has made, so make is told not to
-# remake it.
+# base top's synthesis, which step 2 has made; make finds it and the base
+# bank up to date.
 signoff-one:
 	status=0; \
 	$(MAKE) -k -j2 --output-sync=target signoff-one-bank signoff-one-top || status=1; \
@@ -110,7 +110,7 @@ signoff-one:
 signoff-one-bank:
 	signoff run signoff/rbm_bank.toml -D variant=$(VARIANT) -j 2 $(SIGNOFF_FLAGS)
 signoff-one-top:
-	$(MAKE) $(if $(filter revised,$(VARIANT)),-o top-synth) handoff-top
+	$(MAKE) handoff-top
 signoff-one-topcheck:
 	signoff run signoff/rbm_top.toml -D variant=$(VARIANT) -j 6 $(SIGNOFF_FLAGS)
 signoff-one-own:
