@@ -69,15 +69,17 @@ ci-floorplan:
 #     check, which reads both routed tops.
 # Each bank keeps the thread count it was built with (base 8, revised 6),
 # and each top gets 7. Every step runs, and the target fails if any failed.
-# Each sign-off run is recorded in runs/signoff.csv. RELEASE=1 applies the
-# release bars (signoff run --release). The committed hand-off views are
-# left as they are, so each sign-off run holds them to this build; with
-# HANDOFF_UPDATE=1 the built views replace them first. Logs of steps 2 to 4
-# are in build/signoff-*.log; each stream runs its own steps one at a time.
+# Each sign-off run is recorded in runs/signoff.csv. With RELEASE=1 the runs
+# apply the release bars instead (signoff run --release), which compare the
+# figures with the recorded ones, so a release follows a recorded run of the
+# same build. The committed hand-off views are left as they are, so each
+# sign-off run holds them to this build; with HANDOFF_UPDATE=1 the built
+# views replace them first. Logs of steps 2 to 4 are in build/signoff-*.log;
+# each stream runs its own steps one at a time.
 SIGNOFF_BANK_THREADS_base    := 8
 SIGNOFF_BANK_THREADS_revised := 6
 SIGNOFF_TOP_THREADS          := 7
-SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 signoff_env = VARIANT=$(1) THREADS=$(SIGNOFF_BANK_THREADS_$(1)) TOP_THREADS=$(SIGNOFF_TOP_THREADS)
 
 .PHONY: signoff signoff-views-base signoff-views-revised signoff-base signoff-revised signoff-one \

@@ -96,9 +96,9 @@ ifeq ($(VARIANT),base)
 top-synth: bank-views
 	$(if $(TOP_RTL),,$(error no RTL file list for rbm_top))
 	mkdir -p $(TOP)
-	python3 flow/scripts/port_stub.py $(BANK)/views/rbm_bank.lef rbm_bank > $(TOP)/rbm_bank_ports.sv.new
-	cmp -s $(TOP)/rbm_bank_ports.sv.new $(TOP)/rbm_bank_ports.sv || mv $(TOP)/rbm_bank_ports.sv.new $(TOP)/rbm_bank_ports.sv
-	rm -f $(TOP)/rbm_bank_ports.sv.new
+	python3 flow/scripts/port_stub.py $(BANK)/views/rbm_bank.lef rbm_bank > $(TOP)/rbm_bank_ports.sv.$$PPID
+	cmp -s $(TOP)/rbm_bank_ports.sv.$$PPID $(TOP)/rbm_bank_ports.sv || mv $(TOP)/rbm_bank_ports.sv.$$PPID $(TOP)/rbm_bank_ports.sv
+	rm -f $(TOP)/rbm_bank_ports.sv.$$PPID
 	$(STAGE) $(TOP)/stamps/1_synth $(TOP)/logs/1_synth.log \
 	  $(TOP_RTL) $(TOP)/rbm_bank_ports.sv flow/rbm_top/config.mk flow/sdc/rbm_top.sdc $(SYNTH_TOOLS) \
 	  flow/scripts/port_stub.py -- \
