@@ -382,15 +382,23 @@ proc read_constraints {mode {sdc ""}} {
 # with its 20% margin. The top's repair therefore also bounds each wire to
 # 160 um, just over the length at which the resizer finds a buffer pays
 # for itself (151 um); on the placed revised top 2 it found 59 such wires
-# and inserted 166 buffers on 107 nets (with the slew repair). It has not
-# yet been through a routed build.
+# and inserted 166 buffers on 107 nets (with the slew repair).
 set repair_wire_bound [dict get {rbm_bank {} rbm_top {-max_wire_length 160}} $level]
 
+# Slew margin of the repair. In bank 6, u_table/net617 (one BUFx10 to 48
+# pins over 53 x 19 um) read 251.6 ps at its far pins on global-route
+# parasitics, inside the 20% margin, and 324.8 ps once routed and
+# extracted, 29% more, against 320 ps; its driver's own output slew was
+# 56 ps, so the rest is the wire's. The bank's repair therefore keeps 30%:
+# on bank 6's global route that buffers 15 nets with 26 buffers (36 on
+# revised bank 3), and the net reads 154 ps there.
+set repair_slew_margin [dict get {rbm_bank 30 rbm_top 20} $level]
+
 proc repair_electrical {} {
-  global repair_wire_bound
+  global repair_wire_bound repair_slew_margin
   set held [expr {$::env(RBM_MODE) eq "shift"}]
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 20 -cap_margin 20 {*}$repair_wire_bound
+  repair_design -slew_margin $repair_slew_margin -cap_margin 20 {*}$repair_wire_bound
   set_case_analysis $held [get_ports scan_en]
 }
 
