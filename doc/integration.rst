@@ -584,17 +584,19 @@ The views have the following limits.
 12 Known Misses
 ===============
 
-The base outline is signed off at both levels (bank 5 and top 5, whole
-sign-off runs in both modes). The revised outline is not: its bank passes
-(revised bank 2), its top does not yet. The misses below are open today in
-the sign-off pending list and in the project's status, and the list will be
-updated at release.
+The base outline was signed off at both levels on an earlier flow (bank 5
+and top 5, whole sign-off runs in both modes). The views now under
+``handoff/`` come from the release candidate build (bank 6, top 6, revised
+bank 3, revised top 3; run record Release Candidate Build), which does not
+close. The misses below are open today in the sign-off pending list and in
+the project's status, and the list will be updated at release.
 
-* Revised top 2 is not signed off: four pins are over the 320 ps slew
-  limit (worst 361.6 ps), each a single driver on 159 to 230 um of wire, and
-  flat timing with revised bank 2 misses hold at the fast corner by 4.1 ps
-  at ``u_bank1``'s header inputs. Its other sign-off checks pass, and so
-  does the exit check (run record Revised Outline, sections 3.3 to 3.5).
+* Bank 6: 11 pins of one net (``u_table/net617``) are over the 320 ps slew
+  limit, worst 324.8 ps. The slew is the wire's; the flow at the head keeps
+  a larger slew margin in the bank's repair, not yet through a routed build.
+* Top 6: one pin at 321.3 ps against the 320 ps slew limit.
+* Revised top 3: setup -2.3 ps on one endpoint and hold -4.5 ps on three
+  input paths at ``u_admission/u_input/in_header[2]``.
 * The revised bank buffers the clock pin of its far SRAM (``u_desc2``) on a
   branch of its own, which the base bank does not; the base bank's port
   registers are within 14.2 ps without it. The two revisions' bank trees

@@ -10,90 +10,91 @@ bank partition `rbm_bank` (768 slots and five SRAMs each) under the top
 `rbm_top` (four SRAMs), 24 `fakeram_256x64` macros in all. An AXI4-Lite block on
 the divided `axi_clk` holds watermarks, quotas and counters.
 
-![Top level routed, base outline](runs/img/top5_final.png)
+![Top level routed, base outline](runs/img/top6_final.png)
 
-The picture shows the routed top of the base outline (460.80 x 288.00 um):
+The picture shows the routed top of the base outline (top 6, 460.80 x 288.00 um):
 the four banks along the north edge, the top logic in the band below them,
 the keep-out and the four retry-table SRAMs east of it.
 
 ## Status
 
-The base outline is **signed off**: bank 5 and top 5 each pass their whole
-`signoff` run in both modes (SIGNOFF PASS, recorded in `runs/signoff.csv`).
-In the revised outline the bank is signed off and the top is open on four
-slew pins. Release 1.0 has not been made. The RTL is frozen at commit
-`0be946b` (specification, section 12.7).
+Release 1.0 has not been made. The RTL is frozen at commit `0be946b`
+(specification, section 12.7).
 
-The base figures come from `runs/closure.rst`: bank 5 and top 5, built from
-an empty build folder with the flow scripts of commit `b619d83`, and the
-top's sign-off run with the configuration of commit `451caa3`. The revised
-figures come from `runs/revised.rst`: revised bank 2 and revised top 2,
-built with the flow scripts of commit `81b5d95`. The flow at the head of the
-repository adds a wire-length bound to the top's electrical repair (commit
-`5029f17`), which no routed build has used yet. Records and views are
-committed up to the commit that carries this README; earlier records are
-listed in `runs/runs.rst`.
+The latest build is the release candidate of `runs/candidate.rst`: both
+revisions rebuilt from an empty build folder by one `make signoff
+HANDOFF_UPDATE=1` in a clean checkout of commit `009c130` (threads pinned:
+banks 8 and 6, tops 7; about 5.5 hours), with its sign-off runs recorded in
+`runs/signoff.csv` and its hand-off text views committed in `handoff/`. It
+does not close:
 
-- Bank 5 (base outline) passes its whole `signoff` run in both modes
-  (SIGNOFF PASS, 29 checks, recorded): setup +63.4 ps, hold +5.1 ps, port
-  skew 14.2 ps, utilization 44.69% against 45%, and its committed hand-off
-  views equal the rebuilt ones.
-- Top 5 (base outline, on bank 5) passes its whole `signoff` run in both
-  modes (SIGNOFF PASS, 30 checks, recorded): setup +2.9 ps, hold +0.4 ps,
-  no pin over a slew limit, worst clock pin 26.75 ps against 60 ps at the
-  typical corner, port-register skew 28.8 ps, no router marker, and its
-  committed hand-off views equal the rebuilt ones. Sign-off's DRC ran on its
-  own sample of 273 of 1,363 windows.
-- Revised bank 2 (110.640 x 110.16 um) passes its whole run in both modes
-  (SIGNOFF PASS, recorded): setup +118.0 ps, hold +9.5 ps, port-register
-  skew 30.8 ps against 58.8 ps (revised bank 1: 69.0 ps, fixed by a buffer
-  on its far SRAM clock pin), utilization 52.49% against 53%.
-- Revised top 2 (460.80 x 244.80 um, on revised bank 2) is routed with no
-  overflow and no marker, in 78 minutes of detailed routing against 173 for
-  top 5, after a new derating of the top's lower layers in global routing.
-  Its whole `signoff` run (recorded) is SIGNOFF OPEN: 29 checks pass (setup
-  +20.0 ps, hold +2.7 ps, IR 1.09%), and `electrical` is open on four pins
-  at 330 to 362 ps against 320 ps, each a single driver on 159 to 230 um of
-  wire. The revised outline's exit check passes: all 500 west, east and
-  north pins keep their chip coordinates, and the keep-out is clear.
-- The project's own checks pass on the base build (top 5 and bank 5) and on
-  the revised build except flat hold: flat timing of revised top 2 misses
-  hold at the fast corner by 4.1 ps (func) and 0.2 ps (shift) at the header
-  inputs of `u_bank1`, where the top on the bank's views reads +3.5 ps.
-  Scan shift passes through all 16 chains of both final tops and both
-  chains of both banks.
+- Bank 6 (base outline): SIGNOFF OPEN, 28 checks pass (setup +73.1 ps,
+  hold +7.0 ps, utilization 44.73% against 45%); `electrical` is open on 11
+  pins of one net, worst 324.8 ps against 320 ps, a wire-bound slew that
+  global route estimated inside the repair margin.
+- Revised bank 3: SIGNOFF PASS (setup +129.1 ps, hold +9.8 ps, utilization
+  52.52% against 53%).
+- Top 6 (base outline, on bank 6): SIGNOFF FAIL, 28 checks pass (setup
+  +11.5 ps, hold +2.0 ps, DRC, LVS, clocks); `electrical` fails on one pin
+  at 321.3 ps against 320 ps (`u_merge/place3838/A`), and `levels` failed
+  because the bank's report had been emptied by a second bank run that was
+  stopped while the top's run started. That top run therefore counted the
+  banks at no power or drop (34.1 mW, IR 0.36%); a later `--only
+  levels,power` run read 154.4 mW (recorded), and the top's IR drop with
+  the banks has not been read on this build.
+- Revised top 3 (on revised bank 3): SIGNOFF FAIL, 28 checks pass (DRC,
+  LVS, clocks, IR 1.09%, power 154.4 mW); `slack` misses setup by 2.3 ps
+  on one endpoint and hold by 4.5 ps on three input paths
+  (`req0_header[2]` the worst), and a pending row of revised top 2's slew
+  pins was left with nothing under it. No pin is over a slew limit.
+- Own checks: all 243 pass on the base build; on the revised build 242
+  pass and flat setup misses by 2.3 ps. Flat hold at the bank pins now
+  passes in both revisions (+7.3 and +9.3 ps at the fast corner), which
+  revised top 2 missed by 4.1 ps.
+- The revised outline's exit check passes on the two routed tops: the west,
+  east and north pins keep their chip coordinates, and the keep-out holds
+  no cell and no M1 to M4 shape.
 
-The table compares each target of the specification with what has been
-measured so far.
+The flow at the head adds one change that no routed build has used: the
+bank's electrical repair keeps a 30% slew margin (20% before), which on
+bank 6's global route buffers the net that bank 6 left open.
+
+The base outline was signed off on the earlier flow of commit `b619d83`:
+bank 5 and top 5 each passed their whole run in both modes (SIGNOFF PASS;
+setup +63.4 and +2.9 ps, hold +5.1 and +0.4 ps; `runs/closure.rst`), and
+revised bank 2 passed on the flow of commit `81b5d95` (`runs/revised.rst`).
+Their hand-off views are those of commit `f208e99`; the views now committed
+are those of the release candidate build.
+
+The table compares each target of the specification with the release
+candidate build (bank 6, top 6, revised bank 3, revised top 3), each figure
+from its whole `signoff` run or the own check named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +63.4 ps, extracted, `signoff` | bank 5 |
-| Hold, fast corner, bank | >= 0 | +5.1 ps, extracted, `signoff` | bank 5 |
-| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +2.9 ps, extracted, `signoff`; flat timing with bank 5 +2.9 ps | top 5 |
-| Hold, fast corner, top | >= 0 | +0.4 ps, extracted, `signoff`; flat timing with bank 5 +0.9 ps (bank pins +6.3 ps) | top 5 |
-| Slew, both levels | Liberty limits | bank: none over (`signoff`); top: none over (`signoff`), north port nets at most 285.8 ps of 320 ps | bank 5, top 5 |
-| Routing | no overflow, no marker | bank: 0 and 0; top: 0 and 0 | bank 5, top 5 |
-| Core period and hold, revised top | WNS >= 0, hold >= 0 | setup +20.0 ps, hold +2.7 ps (`signoff`); flat hold -4.1 ps at the fast corner | revised top 2 |
-| Slew, revised top | Liberty limits | 4 pins over, worst 361.6 ps of 320 ps (`signoff` electrical open) | revised top 2 |
+| Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +73.1 ps (base), +129.1 ps (revised), `signoff` | bank 6, revised bank 3 |
+| Hold, fast corner, bank | >= 0 | +7.0 ps (base), +9.8 ps (revised), `signoff` | bank 6, revised bank 3 |
+| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +11.5 ps (base), -2.3 ps (revised, one endpoint), `signoff`; flat timing the same | top 6, revised top 3 |
+| Hold, fast corner, top | >= 0 | +2.0 ps (base), -4.5 ps (revised, three input paths), `signoff`; flat timing +7.1 / +5.1 ps, bank pins +7.3 / +9.3 ps | top 6, revised top 3 |
+| Slew, both levels | Liberty limits | bank 6: 11 pins over, worst 324.8 ps of 320; top 6: 1 pin, 321.3 ps; revised bank 3 and revised top 3: none over | `signoff` |
+| Routing | no overflow, no marker | 0 markers at all four levels; top 6 global route overflow 3 (others 0) | flow reports |
 | Admissions per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Frees per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Request to grant or NACK | <= 8 cycles | 6 cycles | bench `+test=workload` |
-| Partition utilization, base | 45% | 44.69% routed | bank 5, own check |
-| Partition utilization, revised | 53% | 52.49% routed | revised bank 2, own check |
-| Channels between partitions | <= 10 um | 6.000 um between banks, 1.968 um inside the bank | own channel check, top 5 |
-| SLVT share, bank / top | <= 32% | 14.02% / 18.95% routed | own SLVT check, bank 5, top 5 |
-| Static IR drop, bank / top | 1.0% / 1.5% | 0.37% / 0.95% (VDD, 6.66 mV at u_bank2), `signoff` | bank 5, top 5 |
-| Layers | M1-M6 bank, M1-M7 top | both pass `signoff` routing | bank 5, top 5 |
-| Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear of cells and of M1-M4 shapes on the routed top | own keep-out check, top 5 |
-| Scan chains | <= 1,000 flops (top), axi_clk alone | 971 at most, 85 on chain 8 (axi_clk) | floorplan check, top 5 |
-| Mutants caught, bank / top | 85% of 30, 70% of 20 | caught at both levels as the bars require (`signoff` mutants passes) | bank 5, top 5 |
-| Coverage, bank / top | 90% lines and branches | at least 90% at both levels (`signoff` coverage passes) | bank 5, top 5 |
-| Revised pins and keep-out | N, E, W pins unchanged | 500 pins unchanged in chip coordinates, keep-out clear (exit check passes) | top 5, revised top 2 |
+| Partition utilization, base / revised | 45% / 53% | 44.73% / 52.52% routed | own check, bank 6, revised bank 3 |
+| Channels between partitions | <= 10 um | 6.000 um between banks, 1.968 um inside the bank | own channel check |
+| SLVT share, bank / top | <= 32% | 13.97% / 18.84% (base), 14.02% / 18.88% (revised) | own SLVT check |
+| Static IR drop, bank / top | 1.0% / 1.5% | bank 0.38% (base), 0.33% (revised); revised top 1.09% (7.62 mV at u_bank2); top 6's run counted no bank (see above) | `signoff` |
+| Layers | M1-M6 bank, M1-M7 top | pass `signoff` routing at all four levels | `signoff` |
+| Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear of cells and of M1-M4 shapes on both routed tops | own keep-out check, exit check |
+| Scan chains | <= 1,000 flops (top), axi_clk alone | scan shift passes through all chains of both levels of both revisions | own scan-shift check |
+| Mutants caught, bank / top | 85% of 30, 70% of 20 | caught at both levels as the bars require (`signoff` mutants passes) | all four runs |
+| Coverage, bank / top | 90% lines and branches | at least 90% at both levels (`signoff` coverage passes) | all four runs |
+| Revised pins and keep-out | N, E, W pins unchanged | unchanged in chip coordinates, keep-out clear (exit check passes) | top 6, revised top 3 |
 
-Power of the bank is 30.08 mW in the workload run (bank 5 `signoff`); the
-SRAMs are modelled by a typical view only, so timing and power across them
-are estimates.
+Power of the bank is 30.08 mW in the workload run (bank 6 `signoff`) and
+the revised top's is 154.4 mW; the SRAMs are modelled by a typical view
+only, so timing and power across them are estimates.
 
 ## Closed and open
 
@@ -101,25 +102,30 @@ Closed: the specification with its review table, the two Murphi models
 (`make model`), the RTL (frozen), the self-checking bench with a runner that
 shows each planted fault caught (`make own-bench-faults`), the constraints of
 both modes, the outline at RTL freeze, the flow of both levels through GDS,
-the sign-off of both levels in the base outline and of the bank in the
-revised outline, the revised outline's exit check, the hand-off text views
-of bank 5, top 5, revised bank 2 and revised top 2 (`handoff/`), and the
-closure classes of the north input slew, the top's hold repair (1,173 hold
-buffers against 4,177), the hold across the bank boundary and the bank
-utilization.
+the sign-off of both levels in the base outline on the flow of `b619d83`
+(bank 5, top 5) and of the revised bank (revised bank 2, revised bank 3),
+the revised outline's exit check, `make signoff` run whole from a clean
+checkout in about 5.5 hours, the hand-off text views of the release
+candidate build (`handoff/`), and the closure classes of the north input
+slew, the top's hold repair, the hold across the bank boundary (flat hold
+at the bank pins +7.3 and +9.3 ps) and the bank utilization.
 
 Open, each listed in `signoff/pending` where a check reports it:
 
-- Revised top 2: four pins over the slew limit (`signoff` electrical) and
-  flat hold -4.1 ps at the fast corner on `u_bank1`'s header inputs
-  (`runs/revised.rst`, sections 3.3 and 3.4). The flow now bounds the top's
-  wires to 160 um in electrical repair; no routed build has used it yet.
-- `make signoff`, which rebuilds both revisions side by side for the
-  release, has only been dry-run; release 1.0 has not been made. The base
-  top has not been routed with the new global-route derating.
+- Bank 6: 11 slew pins of one net (head flow: 30% bank slew margin, not
+  yet built).
+- Top 6: one slew pin at 321.3 ps; its `levels` check, power and IR
+  figures need a run after the bank's.
+- Revised top 3: setup -2.3 ps and hold -4.5 ps on the input register
+  `u_admission/u_input/in_header[2]` and its input paths; flat setup -2.3 ps.
+- Release 1.0: `make signoff` of the head, then `make signoff RELEASE=1` on
+  that build, with every level SIGNOFF PASS.
 - The ECO stage still repairs by cell flavour swaps only. Its path that adds
   cells routes a bank to no marker but moves one untouched wire, which the
   stage rejects (`runs/eco_stage.rst`, section 6).
+- The final stage of a top reads fast-corner hold a few ps below the same
+  database read back after the ECO stage (top 5: -0.7 against +2.3 to +4.0
+  ps; revised top 3: -4.5 against +0.1 ps); the cause is not found.
 - Top mutant 6 survives, with the written argument in `signoff/pending`.
 
 ## Use
