@@ -121,7 +121,17 @@ proc set_layers {} {
 
 # Setup and hold repair in one session at both corners
 set repair_corners {slow fast}
-set hold_margin    [dict get {rbm_bank 10 rbm_top 15} $level]
+# The top keeps 20 ps of hold and 10 ps of setup at repair: top 6 held
+# +15.0 ps at the fast corner on global-route parasitics and +2.0 ps routed,
+# and revised top 3 met setup by 0.1 ps at global route and missed it by
+# 2.3 ps routed.
+set hold_margin    [dict get {rbm_bank 10 rbm_top 20} $level]
+set setup_margin   [dict get {rbm_bank 0 rbm_top 10} $level]
+
+proc repair_setup {} {
+  global setup_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 
 # The platform bars every *xp* cell. Its HB delay cells give more hold delay
 # per area than the BUFx2 that hold repair takes otherwise (1,031 of them in
@@ -391,8 +401,10 @@ set repair_wire_bound [dict get {rbm_bank {} rbm_top {-max_wire_length 160}} $le
 # extracted, 29% more, against 320 ps; its driver's own output slew was
 # 56 ps, so the rest is the wire's. The bank's repair therefore keeps 30%:
 # on bank 6's global route that buffers 15 nets with 26 buffers (36 on
-# revised bank 3), and the net reads 154 ps there.
-set repair_slew_margin [dict get {rbm_bank 30 rbm_top 20} $level]
+# revised bank 3), and the net reads 154 ps there. The top keeps 30% too:
+# top 6 read its worst pin at 113.6% of the limit once routed, and the ECO
+# stage's flavour swaps left u_merge/place3838/A at 321.3 ps.
+set repair_slew_margin [dict get {rbm_bank 30 rbm_top 30} $level]
 
 proc repair_electrical {} {
   global repair_wire_bound repair_slew_margin
@@ -402,10 +414,18 @@ proc repair_electrical {} {
   set_case_analysis $held [get_ports scan_en]
 }
 
-# Stages after the tree read the SDC once, with the tree flagged, so that
-# the port budgets count from the registers' mean clock arrival.
+# Stages after the tree read the SDC with the tree flagged, so that the
+# port budgets count from the registers' mean clock arrival. Each budget's
+# reference is the register whose arrival stands nearest that mean under the
+# parasitics loaded when the SDC is read, and sign-off reads its SDC on the
+# extracted parasitics. A stage therefore reads the SDC again once its
+# parasitics are loaded or estimated, and before each repair: revised top 3
+# read hold +0.1 ps at u_admission/u_input/in_header[2] with the reference
+# chosen before its parasitics were read, and -4.5 ps, as sign-off did, with
+# the reference chosen after. A second read replaces every port delay.
 proc read_constraints_built {mode} {
   set ::clock_tree_built 1
+  if {[array exists ::clock_arrival::chosen]} { array unset ::clock_arrival::chosen }
   read_constraints $mode
   set_propagated_clock [all_clocks]
 }

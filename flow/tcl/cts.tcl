@@ -428,6 +428,7 @@ scan_reorder
 detailed_placement
 read_constraints_built func
 estimate_parasitics -placement
+read_constraints_built func
 
 report_clock_latency > $build/reports/4_cts_pre_repair.latency
 report_checks -path_delay max -format end > $build/reports/4_cts_pre_repair.end
@@ -439,7 +440,9 @@ set pre_hold  [sta::worst_slack -min]
 # Setup and hold repair at the slow and fast corners
 # ----------------------------------------------------------------------------
 repair_electrical
-repair_timing -setup -repair_tns 100
+estimate_parasitics -placement
+read_constraints_built func
+repair_setup
 repair_hold
 set hold_buffers [hold_classes]
 repair_electrical

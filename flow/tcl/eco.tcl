@@ -221,11 +221,11 @@ unset ::env(RBM_ECO_EXTRACT)
 # which sign-off judges there.
 set eco_corners [linsert $repair_corners 1 typical]
 open_stage 5_route $eco_corners
-read_constraints_built func
 set_layers
 foreach corner $eco_corners {
   read_spef -corner $corner $build/5_2_eco_routed.spef
 }
+read_constraints_built func
 
 # The stage works on the routed database before fill. Fillers would stand
 # where new cells go, and the router would keep their shapes.
@@ -918,6 +918,7 @@ set rule_names [dict keys $rule_nets]
 foreach corner $eco_corners {
   read_spef -corner $corner $build/5_2_eco_repaired.spef
 }
+read_constraints_built func
 
 foreach name [electrical_pins] {
   puts "eco: over a limit, left for the next build: $name"

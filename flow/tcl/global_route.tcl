@@ -30,6 +30,7 @@ proc route_overflow {log} {
 set first_overflow [route_overflow $grt_log]
 
 estimate_parasitics -global_routing
+read_constraints_built func
 set pre_setup [sta::worst_slack -max]
 set pre_hold  [sta::worst_slack -min]
 
@@ -44,7 +45,8 @@ detailed_placement
 global_route -end_incremental {*}$congestion_options
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+read_constraints_built func
+repair_setup
 repair_hold
 # Timing repair resizes and buffers after the electrical pass, and in top 3
 # left 34 pins over the slew limit here; a second pass takes them back.
@@ -67,6 +69,7 @@ check_antennas -report_file $build/reports/5_1_grt_antennas.rpt
 # Checks and reports
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+read_constraints_built func
 flow_checks 1
 timing_reports 5_1_grt
 stage_report 5_1_grt [dict create \

@@ -28,8 +28,8 @@ if {$view eq "lef"} {
 } elseif {$stage eq "6_final"} {
   # The routed bank with its built tree and its own extraction
   open_stage $stage $view
-  read_constraints_built func
   read_spef $build/6_final_$view.spef
+  read_constraints_built func
   write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${level}_$view.lib
   puts "saved $views_dir/${level}_$view.lib"
 } elseif {$stage eq "4_cts"} {
@@ -38,6 +38,7 @@ if {$view eq "lef"} {
   open_stage $stage $view
   read_constraints_built func
   estimate_parasitics -placement
+  read_constraints_built func
   write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${level}_$view.lib
   puts "saved $views_dir/${level}_$view.lib"
 } else {
