@@ -148,17 +148,69 @@ proc repair_setup {} {
 # Reports and sign-off read the SDC alone.
 set bank_pin_hold_uncertainty 23
 
+# The top's port registers, which an input port reaches through buffers
+# alone, are repaired to 10 ps more hold in the same way. In revised top 3,
+# req0_header[2] to u_admission/u_input/in_header[2] held +15.4 ps on
+# global-route parasitics and -4.5 ps once routed and extracted: global
+# route put the wire from the port's input buffer to the register at 19.1 fF
+# and 36.1 ps, extraction at 10.8 fF and 15.3 ps, and the register's leaf
+# is 49 ps later than the port budget's reference register.
+set port_register_hold_uncertainty 18
+
+# Clock pins of the registers that an input port other than a clock, the
+# scan enable and the scan inputs reaches through buffers alone
+proc port_register_clock_pins {} {
+  set skip {scan_en}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend skip [get_full_name $source] }
+  }
+  set clock_pins {}
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in $skip || [string match scan_in* $name]} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[regexp {^(BUF|HB)} [$master getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} { lappend nets [$out getNet] }
+          }
+        } else {
+          # Database names keep the netlist's escapes, which get_cells reads
+          lappend clock_pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_clock"]
+        }
+      }
+    }
+  }
+  return [lsort -unique $clock_pins]
+}
+
 proc repair_hold {} {
-  global hold_margin level bank_pin_hold_uncertainty
-  set bank_clocks [expr {$level eq "rbm_top" ? [get_pins u_bank*/clk] : {}}]
-  if {[llength $bank_clocks]} {
+  global hold_margin level bank_pin_hold_uncertainty port_register_hold_uncertainty
+  set port_clocks {}
+  set bank_clocks {}
+  if {$level eq "rbm_top"} {
+    set port_clocks [port_register_clock_pins]
+    set bank_clocks [get_pins u_bank*/clk]
+    if {![llength $port_clocks] || ![llength $bank_clocks]} {
+      error "repair_hold: [llength $port_clocks] port register clock pins, [llength $bank_clocks] bank clock pins"
+    }
+    puts "repair_hold: [llength $port_clocks] port registers repaired to [expr {$port_register_hold_uncertainty - 8}] ps more hold"
+    set_clock_uncertainty -hold $port_register_hold_uncertainty $port_clocks
     set_clock_uncertainty -hold $bank_pin_hold_uncertainty $bank_clocks
   }
   unset_dont_use HB1xp67_ASAP7*
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use HB1xp67_ASAP7*
-  if {[llength $bank_clocks]} {
-    unset_clock_uncertainty -hold $bank_clocks
+  foreach pins [list $port_clocks $bank_clocks] {
+    if {[llength $pins]} { unset_clock_uncertainty -hold $pins }
   }
 }
 
