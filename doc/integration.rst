@@ -585,18 +585,22 @@ The views have the following limits.
 ===============
 
 The base outline was signed off at both levels on an earlier flow (bank 5
-and top 5, whole sign-off runs in both modes). The views now under
-``handoff/`` come from the release candidate build (bank 6, top 6, revised
-bank 3, revised top 3; run record Release Candidate Build), which does not
-close. The misses below are open today in the sign-off pending list and in
-the project's status, and the list will be updated at release.
+and top 5, whole sign-off runs in both modes). The second release candidate
+(run record Second Release Candidate) signed off both banks on the current
+flow (bank 7 and revised bank 4, SIGNOFF PASS) and routed both tops with no
+marker (revised top 4: setup +8.5 ps, hold +5.0 ps in the final stage; top
+7: setup +11.2 ps, hold +4.6 ps after the ECO stage). The bank views and
+the revised top's views under ``handoff/`` come from that build; the base
+top's views come from top 6 of the first release candidate (run record
+Release Candidate Build) until top 7's views are written. The misses below
+are open today in the sign-off pending list and in the project's status,
+and the list will be updated at release.
 
-* Bank 6: 11 pins of one net (``u_table/net617``) are over the 320 ps slew
-  limit, worst 324.8 ps. The slew is the wire's; the flow at the head keeps
-  a larger slew margin in the bank's repair, not yet through a routed build.
-* Top 6: one pin at 321.3 ps against the 320 ps slew limit.
-* Revised top 3: setup -2.3 ps on one endpoint and hold -4.5 ps on three
-  input paths at ``u_admission/u_input/in_header[2]``.
+* Top 7's final stage, views and whole sign-off run, and the exit check on
+  top 7 and revised top 4, have not run.
+* Top 6, whose views are under ``handoff/base``: one pin at 321.3 ps against
+  the 320 ps slew limit. Its timing views were written on bank 6's views,
+  not on those of bank 7 now beside them.
 * The revised bank buffers the clock pin of its far SRAM (``u_desc2``) on a
   branch of its own, which the base bank does not; the base bank's port
   registers are within 14.2 ps without it. The two revisions' bank trees

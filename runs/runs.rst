@@ -308,6 +308,102 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 46,610
      - 7,000.3
      - 52.02% (banks as macros)
+   * - `candidate`_ bank 6
+     - ``rbm_bank``
+     - base, 110.640 x 129.60 um
+     - GDS, ``signoff`` whole, SIGNOFF OPEN (electrical)
+     - +73.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 18,580
+     - 2,783.9
+     - 44.73%
+   * - `candidate`_ revised bank 3
+     - ``rbm_bank``
+     - revised, 110.640 x 110.16 um
+     - GDS, ``signoff`` whole, SIGNOFF PASS
+     - +129.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 18,488
+     - 2,762.6
+     - 52.52%
+   * - `candidate`_ top 6
+     - ``rbm_top``
+     - base, 460.80 x 288.00 um
+     - GDS, ``signoff`` whole, SIGNOFF FAIL (electrical, levels)
+     - +11.5
+     - 0
+     - +2.0
+     - 3
+     - 0
+     - 46,631
+     - 6,988.3
+     - 50.69% (banks as macros)
+   * - `candidate`_ revised top 3
+     - ``rbm_top``
+     - revised, 460.80 x 244.80 um
+     - GDS, ``signoff`` whole, SIGNOFF FAIL (slack)
+     - \-2.3
+     - \-2.3
+     - \-4.5
+     - 0
+     - 0
+     - 46,684
+     - 7,035.8
+     - 52.06% (banks as macros)
+   * - `candidate2`_ bank 7
+     - ``rbm_bank``
+     - base, 110.640 x 129.60 um
+     - GDS, ``signoff`` whole, SIGNOFF PASS
+     - +78.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 18,624
+     - 2,767.4
+     - 44.61%
+   * - `candidate2`_ revised bank 4
+     - ``rbm_bank``
+     - revised, 110.640 x 110.16 um
+     - GDS, ``signoff`` whole, SIGNOFF PASS
+     - +129.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 18,563
+     - 2,746.6
+     - 52.39%
+   * - `candidate2`_ revised top 4
+     - ``rbm_top``
+     - revised, 460.80 x 244.80 um
+     - GDS (final stage; sign-off run in the record)
+     - +8.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 50,261
+     - 7,229.7
+     - 52.23% (banks as macros)
+   * - `candidate2`_ top 7
+     - ``rbm_top``
+     - base, 460.80 x 288.00 um
+     - detailed route and ECO stage
+     - +11.2
+     - 0
+     - +4.6
+     - 5
+     - 0
+     - 49,999
+     - 7,155.8
+     - 50.82% (banks as macros)
 
 .. _first_placement: first_placement.rst
 .. _revised_trial: revised_trial.rst
@@ -317,3 +413,5 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
 .. _second_pass: second_pass.rst
 .. _closure: closure.rst
 .. _revised: revised.rst
+.. _candidate: candidate.rst
+.. _candidate2: candidate2.rst

@@ -4,35 +4,35 @@ rbm_bank-base,bench_frees_per_cycle,2
 rbm_bank-base,bench_grant_latency_max_cycles,6
 rbm_bank-base,bench_window_end_ns,4623
 rbm_bank-base,bench_window_start_ns,1095
-rbm_bank-base,cell_area_um2,2728.12
+rbm_bank-base,cell_area_um2,2711.62
 rbm_bank-base,core_area_um2,14074.5
 rbm_bank-base,die_area_um2,14338.9
 rbm_bank-base,excepted_endpoints,0
 rbm_bank-base,exceptions,1
-rbm_bank-base,hold_slack_ns,0.007041
+rbm_bank-base,hold_slack_ns,0.003902
 rbm_bank-base,period_ns,1.176
-rbm_bank-base,power_mw,30.0789
-rbm_bank-base,setup_slack_ns,0.073052
+rbm_bank-base,power_mw,30.0822
+rbm_bank-base,setup_slack_ns,0.078947
 rbm_bank-base,synth_cells,17202
 rbm_bank-base,timed_endpoints,13244
-rbm_bank-base,wire_length_um,144638
+rbm_bank-base,wire_length_um,144568
 rbm_bank-revised,bench_admissions_per_cycle,2
 rbm_bank-revised,bench_frees_per_cycle,2
 rbm_bank-revised,bench_grant_latency_max_cycles,6
 rbm_bank-revised,bench_window_end_ns,4623
 rbm_bank-revised,bench_window_start_ns,1095
-rbm_bank-revised,cell_area_um2,2715.25
+rbm_bank-revised,cell_area_um2,2699.24
 rbm_bank-revised,core_area_um2,11945.6
 rbm_bank-revised,die_area_um2,12188.1
 rbm_bank-revised,excepted_endpoints,0
 rbm_bank-revised,exceptions,1
-rbm_bank-revised,hold_slack_ns,0.009809
+rbm_bank-revised,hold_slack_ns,0.009766
 rbm_bank-revised,period_ns,1.176
-rbm_bank-revised,power_mw,30.0997
-rbm_bank-revised,setup_slack_ns,0.129066
+rbm_bank-revised,power_mw,30.1047
+rbm_bank-revised,setup_slack_ns,0.129608
 rbm_bank-revised,synth_cells,17202
 rbm_bank-revised,timed_endpoints,13244
-rbm_bank-revised,wire_length_um,140582
+rbm_bank-revised,wire_length_um,140583
 rbm_top-base,bench_admissions_per_cycle,2
 rbm_top-base,bench_frees_per_cycle,2
 rbm_top-base,bench_grant_latency_max_cycles,6

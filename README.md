@@ -21,70 +21,57 @@ the keep-out and the four retry-table SRAMs east of it.
 Release 1.0 has not been made. The RTL is frozen at commit `0be946b`
 (specification, section 12.7).
 
-The latest build is the release candidate of `runs/candidate.rst`: both
-revisions rebuilt from an empty build folder by one `make signoff
-HANDOFF_UPDATE=1` in a clean checkout of commit `009c130` (threads pinned:
-banks 8 and 6, tops 7; about 5.5 hours), with its sign-off runs recorded in
-`runs/signoff.csv` and its hand-off text views committed in `handoff/`. It
-does not close:
+The latest build is the second release candidate of `runs/candidate2.rst`:
+one `make signoff HANDOFF_UPDATE=1` in a clean checkout of commit
+`f471967`, from an empty build folder, threads pinned (banks 8 and 6,
+tops 7), started at 15:33 UTC. Its levels are bank 7, top 7, revised bank 4
+and revised top 4. At the commit that records it, it had reached:
 
-- Bank 6 (base outline): SIGNOFF OPEN, 28 checks pass (setup +73.1 ps,
-  hold +7.0 ps, utilization 44.73% against 45%); `electrical` is open on 11
-  pins of one net, worst 324.8 ps against 320 ps, a wire-bound slew that
-  global route estimated inside the repair margin.
-- Revised bank 3: SIGNOFF PASS (setup +129.1 ps, hold +9.8 ps, utilization
-  52.52% against 53%).
-- Top 6 (base outline, on bank 6): SIGNOFF FAIL, 28 checks pass (setup
-  +11.5 ps, hold +2.0 ps, DRC, LVS, clocks); `electrical` fails on one pin
-  at 321.3 ps against 320 ps (`u_merge/place3838/A`), and `levels` failed
-  because the bank's report had been emptied by a second bank run that was
-  stopped while the top's run started. That top run therefore counted the
-  banks at no power or drop (34.1 mW, IR 0.36%); a later `--only
-  levels,power` run read 154.4 mW (recorded), and the top's IR drop with
-  the banks has not been read on this build.
-- Revised top 3 (on revised bank 3): SIGNOFF FAIL, 28 checks pass (DRC,
-  LVS, clocks, IR 1.09%, power 154.4 mW); `slack` misses setup by 2.3 ps
-  on one endpoint and hold by 4.5 ps on three input paths
-  (`req0_header[2]` the worst), and a pending row of revised top 2's slew
-  pins was left with nothing under it. No pin is over a slew limit.
-- Own checks: all 243 pass on the base build; on the revised build 242
-  pass and flat setup misses by 2.3 ps. Flat hold at the bank pins now
-  passes in both revisions (+7.3 and +9.3 ps at the fast corner), which
-  revised top 2 missed by 4.1 ps.
-- The revised outline's exit check passes on the two routed tops: the west,
-  east and north pins keep their chip coordinates, and the keep-out holds
-  no cell and no M1 to M4 shape.
+- Bank 7 (base outline): SIGNOFF PASS, 29 checks (setup +78.9 ps, hold
+  +3.9 ps, IR 0.37%, utilization 44.61% against 45%). The 30% slew margin
+  closed the slew that bank 6 left open: no pin is over 77% of its limit.
+- Revised bank 4: SIGNOFF PASS, 29 checks (setup +129.6 ps, hold +9.8 ps,
+  IR 0.33%, utilization 52.39% against 53%).
+- Revised top 4: routed with no marker; final stage setup +8.5 ps, hold
+  +5.0 ps, no pin over a slew limit; flat timing passes setup and hold in
+  both modes at both corners (hold +7.4 ps at the fast corner). Its whole
+  sign-off run: see `runs/candidate2.rst`, section 4.
+- Top 7 (base outline): routed with no marker; ECO stage setup +11.2 ps,
+  hold +4.6 ps, worst slew 95.3% of its limit. Its final stage, views,
+  sign-off run and own checks, and the revised outline's exit check, had
+  not run when the session that ran the build ended; `make signoff` in the
+  same build folder resumes them.
 
-The flow at the head adds one change that no routed build has used: the
-bank's electrical repair keeps a 30% slew margin (20% before), which on
-bank 6's global route buffers the net that bank 6 left open.
+The flow changes of this build (section 1 of the record) close the three
+misses of the first release candidate (`runs/candidate.rst`): the bank
+keeps a 30% slew margin; each stage reads its SDC again once parasitics are
+loaded, so that every port budget counts from the same reference register
+as in sign-off (the ECO stage had read its SDC before its SPEF, which is
+why it read revised top 3's input hold 4.6 ps better than the final stage);
+and the top repairs to 20 ps of hold, 10 ps of setup, a 30% slew margin and
+10 ps more hold at its 132 port registers.
 
-The base outline was signed off on the earlier flow of commit `b619d83`:
-bank 5 and top 5 each passed their whole run in both modes (SIGNOFF PASS;
-setup +63.4 and +2.9 ps, hold +5.1 and +0.4 ps; `runs/closure.rst`), and
-revised bank 2 passed on the flow of commit `81b5d95` (`runs/revised.rst`).
-Their hand-off views are those of commit `f208e99`; the views now committed
-are those of the release candidate build.
-
-The table compares each target of the specification with the release
-candidate build (bank 6, top 6, revised bank 3, revised top 3), each figure
-from its whole `signoff` run or the own check named.
+The table compares each target of the specification with the latest figure
+of each level: bank 7 and revised bank 4 from their whole `signoff` runs,
+revised top 4 from its final stage and own checks, and the base top from
+top 6 of the first release candidate (`runs/candidate.rst`) until top 7's
+run is recorded.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +73.1 ps (base), +129.1 ps (revised), `signoff` | bank 6, revised bank 3 |
-| Hold, fast corner, bank | >= 0 | +7.0 ps (base), +9.8 ps (revised), `signoff` | bank 6, revised bank 3 |
-| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +11.5 ps (base), -2.3 ps (revised, one endpoint), `signoff`; flat timing the same | top 6, revised top 3 |
-| Hold, fast corner, top | >= 0 | +2.0 ps (base), -4.5 ps (revised, three input paths), `signoff`; flat timing +7.1 / +5.1 ps, bank pins +7.3 / +9.3 ps | top 6, revised top 3 |
-| Slew, both levels | Liberty limits | bank 6: 11 pins over, worst 324.8 ps of 320; top 6: 1 pin, 321.3 ps; revised bank 3 and revised top 3: none over | `signoff` |
-| Routing | no overflow, no marker | 0 markers at all four levels; top 6 global route overflow 3 (others 0) | flow reports |
+| Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +78.9 ps (base), +129.6 ps (revised), `signoff` | bank 7, revised bank 4 |
+| Hold, fast corner, bank | >= 0 | +3.9 ps (base), +9.8 ps (revised), `signoff` | bank 7, revised bank 4 |
+| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +11.5 ps (base, `signoff`); +8.5 ps (revised, final stage and flat timing) | top 6, revised top 4 |
+| Hold, fast corner, top | >= 0 | +2.0 ps (base, `signoff`); +5.0 ps (revised, final stage), flat timing +7.4 ps | top 6, revised top 4 |
+| Slew, both levels | Liberty limits | none over in bank 7, revised bank 4 (`signoff`) and revised top 4 (final stage); top 6: 1 pin, 321.3 ps (`signoff`) | as named |
+| Routing | no overflow, no marker | 0 markers at all four levels of this build; top 7 global route overflow 5 (others 0) | flow reports |
 | Admissions per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Frees per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Request to grant or NACK | <= 8 cycles | 6 cycles | bench `+test=workload` |
-| Partition utilization, base / revised | 45% / 53% | 44.73% / 52.52% routed | own check, bank 6, revised bank 3 |
+| Partition utilization, base / revised | 45% / 53% | 44.61% / 52.39% routed | stage reports and `signoff` size, bank 7, revised bank 4 |
 | Channels between partitions | <= 10 um | 6.000 um between banks, 1.968 um inside the bank | own channel check |
 | SLVT share, bank / top | <= 32% | 13.97% / 18.84% (base), 14.02% / 18.88% (revised) | own SLVT check |
-| Static IR drop, bank / top | 1.0% / 1.5% | bank 0.38% (base), 0.33% (revised); revised top 1.09% (7.62 mV at u_bank2); top 6's run counted no bank (see above) | `signoff` |
+| Static IR drop, bank / top | 1.0% / 1.5% | bank 0.37% (base), 0.33% (revised); top 1.09% (revised top 3, 7.62 mV at u_bank2); the base top's drop with the banks counted has not been read since top 5 (0.95%) | `signoff` |
 | Layers | M1-M6 bank, M1-M7 top | pass `signoff` routing at all four levels | `signoff` |
 | Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear of cells and of M1-M4 shapes on both routed tops | own keep-out check, exit check |
 | Scan chains | <= 1,000 flops (top), axi_clk alone | scan shift passes through all chains of both levels of both revisions | own scan-shift check |
@@ -92,8 +79,8 @@ from its whole `signoff` run or the own check named.
 | Coverage, bank / top | 90% lines and branches | at least 90% at both levels (`signoff` coverage passes) | all four runs |
 | Revised pins and keep-out | N, E, W pins unchanged | unchanged in chip coordinates, keep-out clear (exit check passes) | top 6, revised top 3 |
 
-Power of the bank is 30.08 mW in the workload run (bank 6 `signoff`) and
-the revised top's is 154.4 mW; the SRAMs are modelled by a typical view
+Power of the bank is 30.08 mW in the workload run (bank 7 `signoff`) and
+revised top 3's is 154.4 mW; the SRAMs are modelled by a typical view
 only, so timing and power across them are estimates.
 
 ## Closed and open
@@ -103,29 +90,30 @@ Closed: the specification with its review table, the two Murphi models
 shows each planted fault caught (`make own-bench-faults`), the constraints of
 both modes, the outline at RTL freeze, the flow of both levels through GDS,
 the sign-off of both levels in the base outline on the flow of `b619d83`
-(bank 5, top 5) and of the revised bank (revised bank 2, revised bank 3),
-the revised outline's exit check, `make signoff` run whole from a clean
-checkout in about 5.5 hours, the hand-off text views of the release
-candidate build (`handoff/`), and the closure classes of the north input
-slew, the top's hold repair, the hold across the bank boundary (flat hold
-at the bank pins +7.3 and +9.3 ps) and the bank utilization.
+(bank 5, top 5), the sign-off of both banks on the head flow (bank 7,
+revised bank 4), the revised outline's exit check (on the first release
+candidate), `make signoff` run whole from a clean checkout (first release
+candidate, about 5.5 hours), the hand-off text views (`handoff/`: both
+banks and the revised top from the second release candidate, the base top
+from the first), and the closure classes of the north input slew, the
+bank's slew, the top's hold repair, the hold across the bank boundary, the
+port budget's reference and the bank utilization.
 
 Open, each listed in `signoff/pending` where a check reports it:
 
-- Bank 6: 11 slew pins of one net (head flow: 30% bank slew margin, not
-  yet built).
-- Top 6: one slew pin at 321.3 ps; its `levels` check, power and IR
-  figures need a run after the bank's.
-- Revised top 3: setup -2.3 ps and hold -4.5 ps on the input register
-  `u_admission/u_input/in_header[2]` and its input paths; flat setup -2.3 ps.
-- Release 1.0: `make signoff` of the head, then `make signoff RELEASE=1` on
-  that build, with every level SIGNOFF PASS.
+- Top 7: final stage, views, whole sign-off run and own checks; then the
+  exit check on top 7 and revised top 4 (`make signoff` resumes them).
+- Revised top 4's whole sign-off run, if `runs/candidate2.rst` does not
+  record it.
+- Release 1.0: every level SIGNOFF PASS in one `make signoff` from a clean
+  checkout, then `make signoff RELEASE=1` on that build. With the top's
+  higher hold margin, top 7's detailed route took about 170 minutes
+  (top 6: 115), so a whole `make signoff` no longer ends within six hours;
+  the scan links took about 2,800 of the new hold buffers, and a hold margin
+  of their own for them is the next change to make.
 - The ECO stage still repairs by cell flavour swaps only. Its path that adds
   cells routes a bank to no marker but moves one untouched wire, which the
   stage rejects (`runs/eco_stage.rst`, section 6).
-- The final stage of a top reads fast-corner hold a few ps below the same
-  database read back after the ECO stage (top 5: -0.7 against +2.3 to +4.0
-  ps; revised top 3: -4.5 against +0.1 ps); the cause is not found.
 - Top mutant 6 survives, with the written argument in `signoff/pending`.
 
 ## Use
