@@ -588,19 +588,14 @@ The base outline was signed off at both levels on an earlier flow (bank 5
 and top 5, whole sign-off runs in both modes). The second release candidate
 (run record Second Release Candidate) signed off both banks on the current
 flow (bank 7 and revised bank 4, SIGNOFF PASS) and routed both tops with no
-marker (revised top 4: setup +8.5 ps, hold +5.0 ps in the final stage; top
-7: setup +11.2 ps, hold +4.6 ps after the ECO stage). The bank views and
-the revised top's views under ``handoff/`` come from that build; the base
-top's views come from top 6 of the first release candidate (run record
-Release Candidate Build) until top 7's views are written. The misses below
+marker (final stage: top 7 setup +11.2 ps and hold +5.3 ps, revised top 4
+setup +8.5 ps and hold +5.0 ps, no pin over a slew limit). The views under
+``handoff/`` come from that build. The misses below
 are open today in the sign-off pending list and in the project's status,
 and the list will be updated at release.
 
-* Top 7's final stage, views and whole sign-off run, and the exit check on
-  top 7 and revised top 4, have not run.
-* Top 6, whose views are under ``handoff/base``: one pin at 321.3 ps against
-  the 320 ps slew limit. Its timing views were written on bank 6's views,
-  not on those of bank 7 now beside them.
+* Top 7's whole sign-off run, and the exit check on top 7 and revised
+  top 4, had not ended when this was written.
 * The revised bank buffers the clock pin of its far SRAM (``u_desc2``) on a
   branch of its own, which the base bank does not; the base bank's port
   registers are within 14.2 ps without it. The two revisions' bank trees

@@ -136,17 +136,17 @@ utilization from the stage reports (banks counted as macros at the top).
    * - ECO stage, worst slew (share of limit) before / after swaps
      - 76.6% / 76.6%
      - 76.4% / 76.4%
-     - see section 5
+     - 95.3% / 95.3%
      - 101.6% / 98.5%
    * - final (extracted), setup / hold
      - +78.9 / +3.9
      - +129.3 / +9.8
-     - see section 5
+     - +11.2 / +5.3
      - +8.5 / +5.0
    * - cells; utilization
      - 18,624; 44.61%
      - 18,563; 52.39%
-     - 49,999; 50.82% (global route)
+     - 49,999; 50.82%
      - 50,261; 52.23%
 
 The 30% slew margin closed the bank's slew: no bank pin is over 77% of its
@@ -158,6 +158,12 @@ are read, the two stages agree (revised top 3: +0.1 against -4.5 ps).
 The routed tops lost hold from global route as before: revised top 4 held
 +19.9 ps at global route and +5.0 ps routed. The port registers' extra
 10 ps kept their input paths positive.
+
+The project's flat timing check reads the top's SDC on both netlists, so
+its port-budget reference is chosen among the banks' registers too. That
+is a reason why it read revised top 3's input hold at +5.1 ps where the
+top-level run read -4.5 ps; this follows from how the reference is chosen
+and was not measured separately.
 
 The hold margin of 20 ps applies to the scan links as well as to the
 functional paths, and the scan links took most of the new hold buffers.
@@ -191,11 +197,12 @@ Whole runs of ``make signoff`` (``--record``), each level in both modes:
 
 Top 7 (base outline) routed with no marker. Its ECO stage read setup
 +11.2 ps and hold +4.6 ps on the routed database, with nine setup swaps and
-its worst slew at 95.3% of the limit (top 6: 113.6% before the swaps).
+its worst slew at 95.3% of the limit (top 6: 113.6% before the swaps); its
+final stage read +11.2 ps and +5.3 ps. Its views were built at about 20:15.
 
-The session that ran this build ended before top 7's sign-off run, its
-views and its own checks, and before the revised outline's exit check on
-the two routed tops; ``make signoff`` resumes them from the stages that
+The session that ran this build ended before top 7's sign-off run and own
+checks had finished, and before the revised outline's exit check on the
+two routed tops; ``make signoff`` resumes them from the stages that
 are done. Revised top 4's sign-off run and own checks are in section 4 and
 section 6 where they finished.
 
@@ -215,5 +222,6 @@ every build since bank 5 and top 5)::
 
 ``runs/img/top4_revised_final.png`` (revised top 4 routed),
 ``runs/img/top4_revised_congestion.png`` (its global-route congestion) and
-``runs/img/bank7_final.png`` (bank 7 routed), each written by the flow's
+``runs/img/bank7_final.png`` (bank 7 routed), ``runs/img/top7_final.png``
+(top 7 routed), each written by the flow's
 image stage of this build.

@@ -395,10 +395,10 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
    * - `candidate2`_ top 7
      - ``rbm_top``
      - base, 460.80 x 288.00 um
-     - detailed route and ECO stage
+     - GDS (final stage; sign-off run not ended)
      - +11.2
      - 0
-     - +4.6
+     - +5.3
      - 5
      - 0
      - 49,999

@@ -36,11 +36,11 @@ and revised top 4. At the commit that records it, it had reached:
   +5.0 ps, no pin over a slew limit; flat timing passes setup and hold in
   both modes at both corners (hold +7.4 ps at the fast corner). Its whole
   sign-off run: see `runs/candidate2.rst`, section 4.
-- Top 7 (base outline): routed with no marker; ECO stage setup +11.2 ps,
-  hold +4.6 ps, worst slew 95.3% of its limit. Its final stage, views,
-  sign-off run and own checks, and the revised outline's exit check, had
-  not run when the session that ran the build ended; `make signoff` in the
-  same build folder resumes them.
+- Top 7 (base outline): routed with no marker; final stage setup +11.2 ps,
+  hold +5.3 ps, no pin over a slew limit (worst 95.3% of its limit). Its
+  views are built; its sign-off run and own checks, and the revised
+  outline's exit check, had not ended when the session that ran the build
+  ended; `make signoff` in the same build folder resumes them.
 
 The flow changes of this build (section 1 of the record) close the three
 misses of the first release candidate (`runs/candidate.rst`): the bank
@@ -53,17 +53,16 @@ and the top repairs to 20 ps of hold, 10 ps of setup, a 30% slew margin and
 
 The table compares each target of the specification with the latest figure
 of each level: bank 7 and revised bank 4 from their whole `signoff` runs,
-revised top 4 from its final stage and own checks, and the base top from
-top 6 of the first release candidate (`runs/candidate.rst`) until top 7's
-run is recorded.
+the tops from their final stages (top 7, revised top 4) and flat timing
+where named, until their runs are recorded.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +78.9 ps (base), +129.6 ps (revised), `signoff` | bank 7, revised bank 4 |
 | Hold, fast corner, bank | >= 0 | +3.9 ps (base), +9.8 ps (revised), `signoff` | bank 7, revised bank 4 |
-| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +11.5 ps (base, `signoff`); +8.5 ps (revised, final stage and flat timing) | top 6, revised top 4 |
-| Hold, fast corner, top | >= 0 | +2.0 ps (base, `signoff`); +5.0 ps (revised, final stage), flat timing +7.4 ps | top 6, revised top 4 |
-| Slew, both levels | Liberty limits | none over in bank 7, revised bank 4 (`signoff`) and revised top 4 (final stage); top 6: 1 pin, 321.3 ps (`signoff`) | as named |
+| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +11.2 ps (base), +8.5 ps (revised), final stage; revised flat timing +8.5 ps | top 7, revised top 4 |
+| Hold, fast corner, top | >= 0 | +5.3 ps (base), +5.0 ps (revised), final stage; revised flat timing +7.4 ps | top 7, revised top 4 |
+| Slew, both levels | Liberty limits | none over in bank 7, revised bank 4 (`signoff`), top 7 and revised top 4 (final stage) | as named |
 | Routing | no overflow, no marker | 0 markers at all four levels of this build; top 7 global route overflow 5 (others 0) | flow reports |
 | Admissions per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Frees per cycle | 2.0 | 2.0 | bench `+test=workload` |
@@ -93,16 +92,15 @@ the sign-off of both levels in the base outline on the flow of `b619d83`
 (bank 5, top 5), the sign-off of both banks on the head flow (bank 7,
 revised bank 4), the revised outline's exit check (on the first release
 candidate), `make signoff` run whole from a clean checkout (first release
-candidate, about 5.5 hours), the hand-off text views (`handoff/`: both
-banks and the revised top from the second release candidate, the base top
-from the first), and the closure classes of the north input slew, the
+candidate, about 5.5 hours), the hand-off text views of the second release
+candidate (`handoff/`), and the closure classes of the north input slew, the
 bank's slew, the top's hold repair, the hold across the bank boundary, the
 port budget's reference and the bank utilization.
 
 Open, each listed in `signoff/pending` where a check reports it:
 
-- Top 7: final stage, views, whole sign-off run and own checks; then the
-  exit check on top 7 and revised top 4 (`make signoff` resumes them).
+- Top 7: whole sign-off run and own checks; then the exit check on top 7
+  and revised top 4 (`make signoff` resumes them).
 - Revised top 4's whole sign-off run, if `runs/candidate2.rst` does not
   record it.
 - Release 1.0: every level SIGNOFF PASS in one `make signoff` from a clean
