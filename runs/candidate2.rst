@@ -191,6 +191,17 @@ Whole runs of ``make signoff`` (``--record``), each level in both modes:
      - PASS
      - 29 checks pass; setup +129.6 ps, hold +9.8 ps, IR 0.33% (2.31 mV),
        power 30.11 mW, port-register skew 27.9 ps, clock skew 52.3 ps.
+   * - revised top 4
+     - PASS
+     - 30 checks pass; setup +8.5 ps, hold +4.5 ps, power 154.85 mW.
+
+The own checks of the revised build ran beside revised top 4's run. Flat
+timing passes in both modes at both corners (setup +8.5 ps, fast-corner
+hold +7.4 ps); the Liberty arc check fails on all 48 of its samples (8 a
+corner at each level), the model's clock-to-output above the layout's by
+13 to 22 ps at the fast corner for the top. This build is the first whose
+views read the SDC after the SPEF, while the check reads it before; the
+cause has not been examined.
 
 5 Tops and Open Runs
 ====================

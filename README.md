@@ -34,8 +34,12 @@ and revised top 4. At the commit that records it, it had reached:
   IR 0.33%, utilization 52.39% against 53%).
 - Revised top 4: routed with no marker; final stage setup +8.5 ps, hold
   +5.0 ps, no pin over a slew limit; flat timing passes setup and hold in
-  both modes at both corners (hold +7.4 ps at the fast corner). Its whole
-  sign-off run: see `runs/candidate2.rst`, section 4.
+  both modes at both corners (hold +7.4 ps at the fast corner). Whole
+  sign-off run: SIGNOFF PASS, 30 checks (setup +8.5 ps, hold +4.5 ps,
+  power 154.85 mW). Own checks: every Liberty arc sample of both revised
+  levels fails (48 of 48; fast-corner clock to output 13 to 22 ps above
+  the layout's), the first time the views were written with the SDC read
+  after the SPEF while the check still reads it before; not yet examined.
 - Top 7 (base outline): routed with no marker; final stage setup +11.2 ps,
   hold +5.3 ps, no pin over a slew limit (worst 95.3% of its limit). Its
   views are built; its sign-off run and own checks, and the revised
@@ -101,8 +105,9 @@ Open, each listed in `signoff/pending` where a check reports it:
 
 - Top 7: whole sign-off run and own checks; then the exit check on top 7
   and revised top 4 (`make signoff` resumes them).
-- Revised top 4's whole sign-off run, if `runs/candidate2.rst` does not
-  record it.
+- The Liberty arc check fails on all 48 samples of the revised levels
+  (views written with the SDC read after the SPEF, the check reading it
+  before); the cause is not yet examined.
 - Release 1.0: every level SIGNOFF PASS in one `make signoff` from a clean
   checkout, then `make signoff RELEASE=1` on that build. With the top's
   higher hold margin, top 7's detailed route took about 170 minutes
