@@ -192,8 +192,33 @@ proc port_register_clock_pins {} {
   return [lsort -unique $clock_pins]
 }
 
+# Scan links, from a scan flop's output to the next flop's scan input, are
+# repaired to a margin of their own. They are short wires between neighbours
+# on one clock leaf (the chains are stitched again leaf by leaf after the
+# tree), and routing takes little of their hold; the top's 20 ps margin is
+# for the long functional wires. With 20 ps on the scan links too, top 7
+# took 3,370 scan-link hold buffers at the tree against about 520 in top 6
+# at 15 ps, about 50,000 cells against 46,600, and its detailed route took
+# about 170 minutes against 115. Top 6's scan links, repaired to 15 ps,
+# passed sign-off hold in shift mode. The functional paths are repaired
+# first with the scan inputs set false for hold, then the exception is
+# removed and every path is repaired to the scan margin.
+set scan_hold_margin [dict get {rbm_bank 10 rbm_top 15} $level]
+
+# Scan input pins of the level's own scan flops
+proc scan_input_pins {} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[$pin port_name] eq "SI"} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+
 proc repair_hold {} {
-  global hold_margin level bank_pin_hold_uncertainty port_register_hold_uncertainty
+  global hold_margin scan_hold_margin level bank_pin_hold_uncertainty port_register_hold_uncertainty
   set port_clocks {}
   set bank_clocks {}
   if {$level eq "rbm_top"} {
@@ -207,7 +232,25 @@ proc repair_hold {} {
     set_clock_uncertainty -hold $bank_pin_hold_uncertainty $bank_clocks
   }
   unset_dont_use HB1xp67_ASAP7*
-  repair_timing -hold -hold_margin $hold_margin
+  if {$scan_hold_margin != $hold_margin} {
+    set scan_pins [scan_input_pins]
+    if {![llength $scan_pins]} { error "repair_hold: no scan input pin" }
+    set probe [lindex $scan_pins 0]
+    set_false_path -hold -to $scan_pins
+    if {[llength [find_timing_paths -to $probe -path_delay min]]} {
+      error "repair_hold: [get_full_name $probe] is still timed for hold under the exception"
+    }
+    puts "repair_hold: functional paths to $hold_margin ps, [llength $scan_pins] scan inputs set aside"
+    repair_timing -hold -hold_margin $hold_margin
+    unset_path_exceptions -hold -to $scan_pins
+    if {![llength [find_timing_paths -to $probe -path_delay min]]} {
+      error "repair_hold: [get_full_name $probe] is not timed for hold once the exception is removed"
+    }
+    puts "repair_hold: every path to $scan_hold_margin ps"
+    repair_timing -hold -hold_margin $scan_hold_margin
+  } else {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   set_dont_use HB1xp67_ASAP7*
   foreach pins [list $port_clocks $bank_clocks] {
     if {[llength $pins]} { unset_clock_uncertainty -hold $pins }
