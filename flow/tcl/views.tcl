@@ -26,10 +26,20 @@ if {$view eq "lef"} {
   write_sdc -no_timestamp $views_dir/${level}_$view.sdc
   puts "saved $views_dir/${level}_$view.sdc"
 } elseif {$stage eq "6_final"} {
-  # The routed bank with its built tree and its own extraction
+  # The routed level with its built tree and its own extraction. The SPEF is
+  # read after the SDC. With it read before, a later change of a port's load
+  # did not reach the delay calculation, so the SDC's 10 fF output load,
+  # which write_timing_model sets aside, stayed in every clock-to-output
+  # arc: on bank 8's routed database at the slow corner, above_wm's path
+  # read 10.27 fF at the port with the load set to zero, and 376.9 ps against
+  # 349.7 ps with the SPEF read after the SDC (or read again after it). The
+  # views of bank 7 and top 7 carried that error, 18 to 43 ps on the bank's
+  # slow clock-to-output arcs. The port budgets' reference register, which
+  # the order moves, does not enter the model: write_timing_model sets the
+  # port delays aside.
   open_stage $stage $view
-  read_spef $build/6_final_$view.spef
   read_constraints_built func
+  read_spef $build/6_final_$view.spef
   write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${level}_$view.lib
   puts "saved $views_dir/${level}_$view.lib"
 } elseif {$stage eq "4_cts"} {
@@ -39,6 +49,7 @@ if {$view eq "lef"} {
   read_constraints_built func
   estimate_parasitics -placement
   read_constraints_built func
+  estimate_parasitics -placement
   write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${level}_$view.lib
   puts "saved $views_dir/${level}_$view.lib"
 } else {
