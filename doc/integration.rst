@@ -575,7 +575,11 @@ The views have the following limits.
   corners loaded every model would take the slow corner's clock to output.
   They are written from an SDC without ``set_driving_cell``, because the model
   writer would count an input driver into every arc, so the chip's drivers
-  must be applied to them.
+  must be applied to them. The SPEF is read after the SDC: read before it,
+  the SDC's 10 fF output load stayed in every clock-to-output arc (27 to
+  31 ps at the slow corner, 13 to 18 ps at the fast corner on the bank), an
+  error that the views of the second release candidate carried and that the
+  base top's committed views still carry (Known Misses).
 * The SRAM Liberty is typical-only and is used at all three corners with a
   10% derate. Timing and power figures across an SRAM, and the slow and fast
   models of both levels, are therefore estimates.
@@ -585,17 +589,23 @@ The views have the following limits.
 ===============
 
 The base outline was signed off at both levels on an earlier flow (bank 5
-and top 5, whole sign-off runs in both modes). The second release candidate
-(run record Second Release Candidate) signed off both banks on the current
-flow (bank 7 and revised bank 4, SIGNOFF PASS) and routed both tops with no
-marker (final stage: top 7 setup +11.2 ps and hold +5.3 ps, revised top 4
-setup +8.5 ps and hold +5.0 ps, no pin over a slew limit). The views under
-``handoff/`` come from that build. The misses below
-are open today in the sign-off pending list and in the project's status,
-and the list will be updated at release.
+and top 5, whole sign-off runs in both modes). The third release candidate
+(run record Third Release Candidate) signed off both banks on the current
+flow (bank 8 and revised bank 5, SIGNOFF PASS) and routed revised top 5
+with no marker (final stage setup +24.0 ps, hold +10.0 ps; flat timing
+passes in both modes). The views under ``handoff/`` of both banks and of the
+revised top come from that build; those of the base top come from top 7 of
+the second release candidate. The misses below are open today in the
+sign-off pending list and in the project's status, and the list will be
+updated at release.
 
-* Top 7's whole sign-off run, and the exit check on top 7 and revised
-  top 4, had not ended when this was written.
+* Top 8's detailed route had not converged when this was written (35
+  markers in its eighth iteration), so the base top of this flow is neither
+  routed nor signed off, and the exit check has not run on this build.
+* The base top's committed Liberty models (top 7) carry the SDC's 10 fF
+  output load in every clock-to-output arc, so they read the top's outputs
+  late by about the delay of that load; apply them with that in mind until
+  they are rebuilt.
 * The revised bank buffers the clock pin of its far SRAM (``u_desc2``) on a
   branch of its own, which the base bank does not; the base bank's port
   registers are within 14.2 ps without it. The two revisions' bank trees

@@ -405,6 +405,55 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 7,155.8
      - 50.82% (banks as macros)
 
+   * - `candidate3`_ bank 8
+     - ``rbm_bank``
+     - base, 110.640 x 129.60 um
+     - GDS, ``signoff`` whole, SIGNOFF PASS
+     - +78.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 18,624
+     - 2,767.4
+     - 44.61%
+   * - `candidate3`_ revised bank 5
+     - ``rbm_bank``
+     - revised, 110.640 x 110.16 um
+     - GDS, ``signoff`` whole, SIGNOFF PASS
+     - +129.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 18,563
+     - 2,746.6
+     - 52.39%
+   * - `candidate3`_ revised top 5
+     - ``rbm_top``
+     - revised, 460.80 x 244.80 um
+     - GDS (final stage; sign-off run in the record)
+     - +24.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 47,783
+     - 7,079.6
+     - 52.09% (banks as macros)
+   * - `candidate3`_ top 8
+     - ``rbm_top``
+     - base, 460.80 x 288.00 um
+     - detailed route, not converged at landing (35 markers)
+     - +14.3
+     - 0
+     - +14.9
+     - 0
+     - 35
+     - 47,537
+     - 7,007.7
+     - 50.71% (banks as macros)
+
 .. _first_placement: first_placement.rst
 .. _revised_trial: revised_trial.rst
 .. _first_pass: first_pass.rst
@@ -415,3 +464,4 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
 .. _revised: revised.rst
 .. _candidate: candidate.rst
 .. _candidate2: candidate2.rst
+.. _candidate3: candidate3.rst

@@ -1,0 +1,239 @@
+=========================
+Third Release Candidate
+=========================
+
+1 Build
+=======
+
+Both revisions were rebuilt from an empty build folder by ``make signoff
+HANDOFF_UPDATE=1``, threads pinned as ``make signoff`` pins them (base bank
+8, revised bank 6, both tops 7). The levels are named bank 8 and top 8
+(base outline), revised bank 5 and revised top 5.
+
+The run started at 21:27 UTC in a clean checkout of commit ``2ac5221``.
+Once the banks' views were written (22:24), the order in which the views
+read SDC and SPEF was found to put the SDC's port load into every
+clock-to-output arc (section 2). The run was stopped at 22:29, the fix was
+committed as ``c3a739b``, and ``make signoff HANDOFF_UPDATE=1`` went on at
+22:31 in a clean checkout of ``c3a739b`` on the same build folder. The two
+commits differ in ``flow/tcl/views.tcl`` alone. A stage runs again when the
+content of one of its inputs changes, so every bank stage up to the final
+stage was kept, the six bank views were written again, and both tops were
+built from their synthesis on. Apart from the lost minutes, the build is
+that of ``c3a739b`` from an empty folder.
+
+Every level starts from the synthesized netlists of the base outline
+(section 7).
+
+2 Flow Changes
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Cause
+   * - the top repairs its scan links to a hold margin of 15 ps, its
+       functional paths to 20 ps (``common.tcl``, commit ``2ac5221``)
+     - Top 7 took 3,370 scan-link hold buffers at the clock tree with the
+       20 ps margin on every path, against about 520 in top 6 at 15 ps; it
+       had about 50,000 cells against 46,600, and its detailed route took
+       about 170 minutes against 115, so one ``make signoff`` no longer
+       ended within six hours. Scan links join neighbours on one clock leaf,
+       and routing takes little of their hold. Hold repair now sets the
+       scan inputs false for hold, repairs to 20 ps, removes the exception
+       (the stage stops if a scan input is not timed again) and repairs
+       every path to 15 ps.
+   * - the routed level's timing views read the SPEF after the SDC
+       (``views.tcl``, commit ``c3a739b``)
+     - With the SPEF read first, a later change of a port's load did not
+       reach the delay calculation. The SDC's 10 fF output load, which
+       ``write_timing_model`` sets aside, therefore stayed in every
+       clock-to-output arc. On bank 8's routed database at the slow corner,
+       ``above_wm``'s path read 10.27 fF at the port with the load set to
+       zero, and 376.9 ps against 349.7 ps with the SPEF read after the SDC
+       or read again after it; the model's first table value was 380.3 ps
+       against 353.1 ps. Bank 8's layout equals bank 7's (section 4), so the
+       views that bank 7 got with the SPEF read first and those that the
+       same layout now gets differ by this order alone: every one of the
+       96 clock-to-output arcs was high by 27.2 to 31.0 ps at the slow
+       corner, 17.9 to 22.1 ps at the typical and 12.9 to 18.2 ps at the
+       fast corner (revised bank: 27.2 to 29.8, 17.9 to 20.4 and 12.9 to
+       16.3 ps), and no setup or hold arc changed. The views of the second
+       release candidate, the first to read the SPEF first (commit
+       ``e4c50b4``), carried this error, which is why the Liberty arc check
+       failed on all its samples there. A top closed on such a view
+       reads the banks' outputs late, which hides hold at the top; flat
+       timing, which reads the banks' netlists, passed on those builds.
+
+3 Run Times
+===========
+
+From the stage logs and files of the build folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Time
+   * - both banks, synthesis to views, side by side (8 and 6 threads)
+     - 57 minutes (views at 22:24), then views written again at 22:32
+   * - banks' sign-off runs beside the tops' builds (``-j 2``)
+     - both SIGNOFF PASS by 23:03
+   * - both tops, synthesis to global route (7 threads each)
+     - 22:35 to 23:06 (base) and 23:08 (revised)
+   * - revised top 5, detailed route
+     - 124 minutes, no marker
+   * - revised top 5, ECO and final stages
+     - 8 and 8 minutes; views by 01:38
+   * - top 8, detailed route
+     - TOP8_ROUTE
+
+The two detailed routes ran side by side at 7 threads each, and took about
+44 GB of the machine's 47 GB together during their first passes.
+
+4 Results
+=========
+
+Setup WNS at the slow corner and hold WNS at the fast corner in ps, on
+global-route parasitics up to global route and extracted after routing;
+utilization from the stage reports (banks counted as macros at the top).
+Bank 8 and revised bank 5 repeat bank 7 and revised bank 4 of the second
+release candidate figure for figure (their sign-off figures in section 5
+are equal to the last digit), since the bank's flow did not change and its
+thread count is pinned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top 8
+     - Revised top 5
+   * - clock tree, setup / hold
+     - +24.4 / +14.2
+     - +32.1 / +14.9
+   * - hold buffers at the clock tree (scan links, registers, crossings,
+       SRAMs)
+     - 604, 939, 62, 11
+     - 690, 964, 58, 0
+   * - global route, setup / hold
+     - +14.3 / +14.9
+     - +11.8 / +15.0
+   * - global-route overflow
+     - 0
+     - 0
+   * - detailed route, markers
+     - 35 in the eighth iteration, still running at 02:03
+     - 0
+   * - ECO stage, worst slew (share of limit) before / after; cells touched
+     - not reached
+     - 97.5% / 97.5%; 0
+   * - final (extracted), setup / hold
+     - not reached
+     - +24.0 / +10.0
+   * - cells; utilization
+     - 47,537; 50.71% (global route)
+     - 47,783; 52.09%
+
+The scan-link margin took the scan links' hold buffers from 3,370 (top 7)
+to 604 (top 8) and from 3,302 (revised top 4) to 690 (revised top 5). Hold
+at the tree and at global route now stands at the scan links' 15 ps: the
+functional paths were repaired to 20 ps. Revised top 5 routed in 124
+minutes, and its final stage reads setup +24.0 ps and hold +10.0 ps
+against revised top 4's +8.5 and +5.0 ps.
+
+Top 8's detailed route came down to 53 markers in its fourth iteration and
+then stayed at 35 to 36 through its fifth to seventh. Where these markers
+lie has not been read: the router writes its marker report every tenth
+iteration, and the eighth was the last one reached before landing.
+
+5 Sign-off Runs
+===============
+
+Whole runs of ``make signoff`` (``--record``), each level in both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Level
+     - Verdict
+     - Figures
+   * - bank 8
+     - PASS
+     - 29 checks pass; setup +78.9 ps, hold +3.9 ps, IR 0.37% (2.60 mV),
+       power 30.08 mW, port-register skew 12.6 ps, clock skew 55.0 ps.
+   * - revised bank 5
+     - PASS
+     - 29 checks pass; setup +129.6 ps, hold +9.8 ps, IR 0.33% (2.31 mV),
+       power 30.10 mW, port-register skew 27.9 ps, clock skew 52.3 ps.
+   * - revised top 5
+     - REVISED_TOP_VERDICT
+     - REVISED_TOP_FIGURES
+   * - top 8
+     - not run
+     - its route had not ended.
+
+The records in ``runs/signoff.csv`` of bank 8 and revised bank 5 equal
+those of bank 7 and revised bank 4, so the file did not change for them.
+
+A trial of the release bars ran on bank 8 (``signoff run
+signoff/rbm_bank.toml -D variant=base --release``, its own output folder)
+from the build's checkout, whose rebuilt bank views were not yet
+committed: SIGNOFF PASS, 30 checks, the record check among them (every
+main figure within 2% of ``runs/signoff.csv``). It is not the release,
+which needs every level of both revisions to pass in one build first.
+
+6 Own Checks
+============
+
+The own checks of the revised outline ran beside revised top 5's sign-off
+run, on this build's final databases. OWN_CHECKS_REVISED
+
+Flat timing, both netlists with their own extractions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+   * - func, slow
+     - +24.0
+     - +27.5
+   * - func, fast
+     - +280.4
+     - +9.8
+   * - shift, slow
+     - +5240.6
+     - +32.6
+   * - shift, fast
+     - +5535.3
+     - +10.4
+
+The Liberty arc check, which failed on all 48 samples of the second
+candidate, passes on the revised bank's views of this build: model and
+layout agree to the 0.01 ps printed on every sampled arc (for instance
+``free_slot[2]`` setup rise -4.39 ps hold rise 92.50 ps at the slow corner,
+model and layout alike).
+
+7 Same Netlists
+===============
+
+The synthesized netlists of both revisions, by SHA-256 (the same as those
+of every build since bank 5 and top 5)::
+
+    eef6548a89fcc9e3a93c1ee68461602f4c54e87a51668730191fa18227e1871f  rbm_bank/base/1_synth.v
+    eef6548a89fcc9e3a93c1ee68461602f4c54e87a51668730191fa18227e1871f  rbm_bank/revised/1_synth.v
+    a13c18ab6fde71e19d6af3d3d3d9b61fa015c5f9cf0a062a78a96590fe646901  rbm_top/base/1_synth.v
+    a13c18ab6fde71e19d6af3d3d3d9b61fa015c5f9cf0a062a78a96590fe646901  rbm_top/revised/1_synth.v
+
+8 Pictures
+==========
+
+``runs/img/top5_revised_final.png`` (revised top 5 routed) and
+``runs/img/top5_revised_congestion.png`` (its global-route congestion),
+each written by the flow's image stage of this build. Bank 8's layout is
+bank 7's (``runs/img/bank7_final.png``).

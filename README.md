@@ -21,69 +21,72 @@ the keep-out and the four retry-table SRAMs east of it.
 Release 1.0 has not been made. The RTL is frozen at commit `0be946b`
 (specification, section 12.7).
 
-The latest build is the second release candidate of `runs/candidate2.rst`:
-one `make signoff HANDOFF_UPDATE=1` in a clean checkout of commit
-`f471967`, from an empty build folder, threads pinned (banks 8 and 6,
-tops 7), started at 15:33 UTC. Its levels are bank 7, top 7, revised bank 4
-and revised top 4. At the commit that records it, it had reached:
+The latest build is the third release candidate of `runs/candidate3.rst`:
+`make signoff HANDOFF_UPDATE=1` from an empty build folder, threads pinned
+(banks 8 and 6, tops 7), started at 21:27 UTC in a clean checkout of
+`2ac5221` and continued at 22:31 in one of `c3a739b` on the same folder,
+which kept every bank stage and rebuilt the views and both tops (the
+commits differ in `flow/tcl/views.tcl` alone). Its levels are bank 8,
+top 8, revised bank 5 and revised top 5. At the commit that records it, it
+had reached:
 
-- Bank 7 (base outline): SIGNOFF PASS, 29 checks (setup +78.9 ps, hold
-  +3.9 ps, IR 0.37%, utilization 44.61% against 45%). The 30% slew margin
-  closed the slew that bank 6 left open: no pin is over 77% of its limit.
-- Revised bank 4: SIGNOFF PASS, 29 checks (setup +129.6 ps, hold +9.8 ps,
-  IR 0.33%, utilization 52.39% against 53%).
-- Revised top 4: routed with no marker; final stage setup +8.5 ps, hold
-  +5.0 ps, no pin over a slew limit; flat timing passes setup and hold in
-  both modes at both corners (hold +7.4 ps at the fast corner). Whole
-  sign-off run: SIGNOFF PASS, 30 checks (setup +8.5 ps, hold +4.5 ps,
-  power 154.85 mW). Own checks: every Liberty arc sample of both revised
-  levels fails (48 of 48; fast-corner clock to output 13 to 22 ps above
-  the layout's), the first time the views were written with the SDC read
-  after the SPEF while the check still reads it before; not yet examined.
-- Top 7 (base outline): routed with no marker; final stage setup +11.2 ps,
-  hold +5.3 ps, no pin over a slew limit (worst 95.3% of its limit). Its
-  views are built; its sign-off run and own checks, and the revised
-  outline's exit check, had not ended when the session that ran the build
-  ended; `make signoff` in the same build folder resumes them.
+- Bank 8 (base outline): SIGNOFF PASS, 29 checks (setup +78.9 ps, hold
+  +3.9 ps, IR 0.37%, utilization 44.61% against 45%), the same figures as
+  bank 7: the layout repeats at the pinned thread count.
+- Revised bank 5: SIGNOFF PASS, 29 checks (setup +129.6 ps, hold +9.8 ps,
+  IR 0.33%, utilization 52.39% against 53%), the same as revised bank 4.
+- Revised top 5: routed with no marker in 124 minutes; final stage setup
+  +24.0 ps, hold +10.0 ps, worst slew 97.5% of its limit, 47,783 cells.
+  Flat timing passes in both modes at both corners (func: setup +24.0 ps,
+  hold +9.8 ps at the fast corner; shift hold +10.4 ps). REVISED_TOP_SIGNOFF
+- Top 8 (base outline): global route with no overflow (setup +14.3 ps, hold
+  +14.9 ps); its detailed route still held 35 markers in its eighth
+  iteration at 02:03, after about 3 hours, and was still running at
+  landing. Its ECO, final and view stages, its sign-off run, its own checks
+  and the exit check are not yet run.
 
-The flow changes of this build (section 1 of the record) close the three
-misses of the first release candidate (`runs/candidate.rst`): the bank
-keeps a 30% slew margin; each stage reads its SDC again once parasitics are
-loaded, so that every port budget counts from the same reference register
-as in sign-off (the ECO stage had read its SDC before its SPEF, which is
-why it read revised top 3's input hold 4.6 ps better than the final stage);
-and the top repairs to 20 ps of hold, 10 ps of setup, a 30% slew margin and
-10 ps more hold at its 132 port registers.
+Two flow changes separate this build from the second release candidate:
+
+- The top repairs its scan links to 15 ps of hold and its functional paths
+  to 20 ps. Top 7 had repaired everything to 20 ps and took 3,370
+  scan-link hold buffers at the clock tree; top 8 took 604 and revised
+  top 5 690, for about 47,000 cells in place of 50,000.
+- The routed levels' timing views read the SPEF after the SDC. With the
+  SPEF read first, the SDC's 10 fF output load stayed in every
+  clock-to-output arc of the views: bank 7's were 27 to 31 ps high at the
+  slow corner and 13 to 18 ps at the fast corner. This was the cause of the
+  Liberty arc check's failures on the second candidate; on this build it
+  passes. The tops of this build are closed on the corrected bank views.
 
 The table compares each target of the specification with the latest figure
-of each level: bank 7 and revised bank 4 from their whole `signoff` runs,
-the tops from their final stages (top 7, revised top 4) and flat timing
-where named, until their runs are recorded.
+of each level: the banks from their whole `signoff` runs, the tops from
+their final stages and flat timing (revised top 5) or from top 7 of the
+second candidate (base outline), as named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +78.9 ps (base), +129.6 ps (revised), `signoff` | bank 7, revised bank 4 |
-| Hold, fast corner, bank | >= 0 | +3.9 ps (base), +9.8 ps (revised), `signoff` | bank 7, revised bank 4 |
-| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +11.2 ps (base), +8.5 ps (revised), final stage; revised flat timing +8.5 ps | top 7, revised top 4 |
-| Hold, fast corner, top | >= 0 | +5.3 ps (base), +5.0 ps (revised), final stage; revised flat timing +7.4 ps | top 7, revised top 4 |
-| Slew, both levels | Liberty limits | none over in bank 7, revised bank 4 (`signoff`), top 7 and revised top 4 (final stage) | as named |
-| Routing | no overflow, no marker | 0 markers at all four levels of this build; top 7 global route overflow 5 (others 0) | flow reports |
+| Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +78.9 ps (base), +129.6 ps (revised), `signoff` | bank 8, revised bank 5 |
+| Hold, fast corner, bank | >= 0 | +3.9 ps (base), +9.8 ps (revised), `signoff` | bank 8, revised bank 5 |
+| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +24.0 ps (revised), final stage and flat timing; base +11.2 ps, final stage | revised top 5; top 7 |
+| Hold, fast corner, top | >= 0 | +10.0 ps (revised), final stage; flat timing +9.8 ps; base +5.3 ps, final stage | revised top 5; top 7 |
+| Slew, both levels | Liberty limits | none over in bank 8 and revised bank 5 (`signoff`), revised top 5 (final stage, worst 97.5%) and top 7 (final stage) | as named |
+| Routing | no overflow, no marker | 0 markers on bank 8, revised bank 5 and revised top 5; top 8 routing at landing (35 markers in its eighth iteration); top 7: 0 | flow reports |
 | Admissions per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Frees per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Request to grant or NACK | <= 8 cycles | 6 cycles | bench `+test=workload` |
-| Partition utilization, base / revised | 45% / 53% | 44.61% / 52.39% routed | stage reports and `signoff` size, bank 7, revised bank 4 |
-| Channels between partitions | <= 10 um | 6.000 um between banks, 1.968 um inside the bank | own channel check |
-| SLVT share, bank / top | <= 32% | 13.97% / 18.84% (base), 14.02% / 18.88% (revised) | own SLVT check |
+| Partition utilization, base / revised | 45% / 53% | 44.61% / 52.39% routed | `signoff` size, bank 8, revised bank 5 |
+| Channels between partitions | <= 10 um | 6.000 um between banks, 1.968 um inside the bank | own channel check, revised build |
+| SLVT share, bank / top | <= 32% | 13.97% / 18.47% (revised bank 5, revised top 5); base 13.97% / 18.84% (second candidate) | own SLVT check, stage report |
 | Static IR drop, bank / top | 1.0% / 1.5% | bank 0.37% (base), 0.33% (revised); top 1.09% (revised top 3, 7.62 mV at u_bank2); the base top's drop with the banks counted has not been read since top 5 (0.95%) | `signoff` |
-| Layers | M1-M6 bank, M1-M7 top | pass `signoff` routing at all four levels | `signoff` |
-| Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear of cells and of M1-M4 shapes on both routed tops | own keep-out check, exit check |
-| Scan chains | <= 1,000 flops (top), axi_clk alone | scan shift passes through all chains of both levels of both revisions | own scan-shift check |
-| Mutants caught, bank / top | 85% of 30, 70% of 20 | caught at both levels as the bars require (`signoff` mutants passes) | all four runs |
-| Coverage, bank / top | 90% lines and branches | at least 90% at both levels (`signoff` coverage passes) | all four runs |
+| Layers | M1-M6 bank, M1-M7 top | pass `signoff` routing on both banks of this build | `signoff` |
+| Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear of cells and of M1-M4 shapes on revised top 5 (own keep-out check); the exit check last passed on the first release candidate | own keep-out check |
+| Scan chains | <= 1,000 flops (top), axi_clk alone | scan shift passes through all chains of both levels of both revisions (second candidate) | own scan-shift check |
+| Mutants caught, bank / top | 85% of 30, 70% of 20 | caught at both levels as the bars require (`signoff` mutants passes) | bank 8, revised bank 5 |
+| Coverage, bank / top | 90% lines and branches | 100% lines and branches at the bank (`signoff` coverage) | bank 8, revised bank 5 |
 | Revised pins and keep-out | N, E, W pins unchanged | unchanged in chip coordinates, keep-out clear (exit check passes) | top 6, revised top 3 |
 
-Power of the bank is 30.08 mW in the workload run (bank 7 `signoff`) and
-revised top 3's is 154.4 mW; the SRAMs are modelled by a typical view
+Power of the bank is 30.08 mW in the workload run (bank 8 `signoff`) and
+revised top 4's is 154.85 mW; the SRAMs are modelled by a typical view
 only, so timing and power across them are estimates.
 
 ## Closed and open
@@ -93,27 +96,32 @@ Closed: the specification with its review table, the two Murphi models
 shows each planted fault caught (`make own-bench-faults`), the constraints of
 both modes, the outline at RTL freeze, the flow of both levels through GDS,
 the sign-off of both levels in the base outline on the flow of `b619d83`
-(bank 5, top 5), the sign-off of both banks on the head flow (bank 7,
-revised bank 4), the revised outline's exit check (on the first release
-candidate), `make signoff` run whole from a clean checkout (first release
-candidate, about 5.5 hours), the hand-off text views of the second release
-candidate (`handoff/`), and the closure classes of the north input slew, the
-bank's slew, the top's hold repair, the hold across the bank boundary, the
-port budget's reference and the bank utilization.
+(bank 5, top 5), the sign-off of both banks on the head flow (bank 8,
+revised bank 5, the same layouts as bank 7 and revised bank 4), the revised
+outline's exit check (on the first release candidate), `make signoff` run
+whole from a clean checkout (first release candidate, about 5.5 hours), the
+Liberty arc check's failures of the second candidate (cause found and fixed
+in the views, passing on the revised bank of this build), and the closure
+classes of the north input slew, the bank's slew, the top's hold repair and
+its scan-link share, the hold across the bank boundary, the port budget's
+reference and the bank utilization.
 
 Open, each listed in `signoff/pending` where a check reports it:
 
-- Top 7: whole sign-off run and own checks; then the exit check on top 7
-  and revised top 4 (`make signoff` resumes them).
-- The Liberty arc check fails on all 48 samples of the revised levels
-  (views written with the SDC read after the SPEF, the check reading it
-  before); the cause is not yet examined.
+- Top 8: its detailed route held 35 markers in its eighth iteration after
+  about three hours and was still running at landing (top 7 routed to no
+  marker in about 170 minutes, revised top 5 in 124). Then its ECO, final
+  and view stages, its sign-off run, its own checks and the exit check on
+  top 8 and revised top 5; `make signoff HANDOFF_UPDATE=1` in the same build
+  folder resumes them.
+- Revised top 5: REVISED_TOP_OPEN
+- The committed hand-off views of the base top are still top 7's (second
+  release candidate), whose Liberty models carry the clock-to-output error
+  above; those of both banks and of the revised top are this build's.
 - Release 1.0: every level SIGNOFF PASS in one `make signoff` from a clean
-  checkout, then `make signoff RELEASE=1` on that build. With the top's
-  higher hold margin, top 7's detailed route took about 170 minutes
-  (top 6: 115), so a whole `make signoff` no longer ends within six hours;
-  the scan links took about 2,800 of the new hold buffers, and a hold margin
-  of their own for them is the next change to make.
+  checkout within six hours, then `make signoff RELEASE=1` on that build.
+  With top 8's route not converged, this build does not yet show that the
+  six hours hold.
 - The ECO stage still repairs by cell flavour swaps only. Its path that adds
   cells routes a bank to no marker but moves one untouched wire, which the
   stage rejects (`runs/eco_stage.rst`, section 6).
