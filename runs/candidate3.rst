@@ -89,7 +89,9 @@ From the stage logs and files of the build folder:
    * - revised top 5, ECO and final stages
      - 8 and 8 minutes; views by 01:38
    * - top 8, detailed route
-     - TOP8_ROUTE
+     - 192 minutes (23:06 to 02:17), no marker
+   * - top 8, ECO stage
+     - 7 minutes
 
 The two detailed routes ran side by side at 7 threads each, and took about
 44 GB of the machine's 47 GB together during their first passes.
@@ -125,16 +127,19 @@ thread count is pinned.
      - 0
      - 0
    * - detailed route, markers
-     - 35 in the eighth iteration, still running at 02:03
+     - 0 (after 35 through the fifth to seventh iterations)
      - 0
-   * - ECO stage, worst slew (share of limit) before / after; cells touched
-     - not reached
-     - 97.5% / 97.5%; 0
+   * - ECO stage, setup / hold
+     - +24.7 / +2.4
+     - +24.0 / +10.0
+   * - ECO stage, worst slew (share of limit) before / after swaps
+     - 109.4% / 96.8%
+     - 97.5% / 97.5%
    * - final (extracted), setup / hold
-     - not reached
+     - +24.7 / +2.4
      - +24.0 / +10.0
    * - cells; utilization
-     - 47,537; 50.71% (global route)
+     - 47,537; 50.71%
      - 47,783; 52.09%
 
 The scan-link margin took the scan links' hold buffers from 3,370 (top 7)
@@ -144,10 +149,16 @@ functional paths were repaired to 20 ps. Revised top 5 routed in 124
 minutes, and its final stage reads setup +24.0 ps and hold +10.0 ps
 against revised top 4's +8.5 and +5.0 ps.
 
-Top 8's detailed route came down to 53 markers in its fourth iteration and
-then stayed at 35 to 36 through its fifth to seventh. Where these markers
-lie has not been read: the router writes its marker report every tenth
-iteration, and the eighth was the last one reached before landing.
+Top 8's detailed route came down to 53 markers in its fourth iteration,
+stayed at 35 to 36 through its fifth to seventh, and ended with none in
+its eighth, after 192 minutes (top 7: about 170). Where the lasting markers
+lay was not read: the router writes its marker report every tenth
+iteration, and none was reached. The route took longer than top 7's
+although the top has about 2,500 fewer cells, so the scan-link margin did
+not shorten the base top's route; revised top 5's route did shorten.
+Top 8's ECO stage read hold +2.4 ps on the routed database against
++14.9 ps at global route, a loss of 12.5 ps, and its flavour swaps took
+the worst slew from 109.4% of the limit to 96.8%.
 
 5 Sign-off Runs
 ===============
@@ -170,11 +181,13 @@ Whole runs of ``make signoff`` (``--record``), each level in both modes:
      - 29 checks pass; setup +129.6 ps, hold +9.8 ps, IR 0.33% (2.31 mV),
        power 30.10 mW, port-register skew 27.9 ps, clock skew 52.3 ps.
    * - revised top 5
-     - REVISED_TOP_VERDICT
-     - REVISED_TOP_FIGURES
+     - running
+     - started at about 01:38 beside the own checks; it had not ended at
+       02:35, when this record was written.
    * - top 8
      - not run
-     - its route had not ended.
+     - its final stage ended at about 02:33; its views, sign-off run and
+       own checks, and the exit check, were still to run.
 
 The records in ``runs/signoff.csv`` of bank 8 and revised bank 5 equal
 those of bank 7 and revised bank 4, so the file did not change for them.
@@ -190,7 +203,10 @@ which needs every level of both revisions to pass in one build first.
 ============
 
 The own checks of the revised outline ran beside revised top 5's sign-off
-run, on this build's final databases. OWN_CHECKS_REVISED
+run, on this build's final databases: 243 results, every one a pass
+(flat timing, scan shift through every chain, reset simulation,
+utilization, SLVT share, channels, port-register skew and insertion,
+keep-out, netlist ports, LEF pins and Liberty arcs of both levels).
 
 Flat timing, both netlists with their own extractions:
 
@@ -214,7 +230,7 @@ Flat timing, both netlists with their own extractions:
      - +10.4
 
 The Liberty arc check, which failed on all 48 samples of the second
-candidate, passes on the revised bank's views of this build: model and
+candidate, passes on all 48 of this build's revised views: model and
 layout agree to the 0.01 ps printed on every sampled arc (for instance
 ``free_slot[2]`` setup rise -4.39 ps hold rise 92.50 ps at the slow corner,
 model and layout alike).

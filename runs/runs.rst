@@ -444,12 +444,12 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
    * - `candidate3`_ top 8
      - ``rbm_top``
      - base, 460.80 x 288.00 um
-     - detailed route, not converged at landing (35 markers)
-     - +14.3
+     - GDS (final stage; sign-off run not started)
+     - +24.7
      - 0
-     - +14.9
+     - +2.4
      - 0
-     - 35
+     - 0
      - 47,537
      - 7,007.7
      - 50.71% (banks as macros)

@@ -38,12 +38,13 @@ had reached:
 - Revised top 5: routed with no marker in 124 minutes; final stage setup
   +24.0 ps, hold +10.0 ps, worst slew 97.5% of its limit, 47,783 cells.
   Flat timing passes in both modes at both corners (func: setup +24.0 ps,
-  hold +9.8 ps at the fast corner; shift hold +10.4 ps). REVISED_TOP_SIGNOFF
-- Top 8 (base outline): global route with no overflow (setup +14.3 ps, hold
-  +14.9 ps); its detailed route still held 35 markers in its eighth
-  iteration at 02:03, after about 3 hours, and was still running at
-  landing. Its ECO, final and view stages, its sign-off run, its own checks
-  and the exit check are not yet run.
+  hold +9.8 ps at the fast corner; shift hold +10.4 ps), and all 243 own
+  check results of the revised build pass, the Liberty arc check among
+  them. Its whole sign-off run was still running at landing.
+- Top 8 (base outline): routed with no marker in 192 minutes (35 markers
+  stood through its fifth to seventh iterations); final stage setup
+  +24.7 ps, hold +2.4 ps, 47,537 cells. Its views, its sign-off run, its
+  own checks and the exit check had not run at landing.
 
 Two flow changes separate this build from the second release candidate:
 
@@ -60,17 +61,17 @@ Two flow changes separate this build from the second release candidate:
 
 The table compares each target of the specification with the latest figure
 of each level: the banks from their whole `signoff` runs, the tops from
-their final stages and flat timing (revised top 5) or from top 7 of the
-second candidate (base outline), as named.
+their final stages and flat timing, as named, until their runs are
+recorded.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +78.9 ps (base), +129.6 ps (revised), `signoff` | bank 8, revised bank 5 |
 | Hold, fast corner, bank | >= 0 | +3.9 ps (base), +9.8 ps (revised), `signoff` | bank 8, revised bank 5 |
-| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +24.0 ps (revised), final stage and flat timing; base +11.2 ps, final stage | revised top 5; top 7 |
-| Hold, fast corner, top | >= 0 | +10.0 ps (revised), final stage; flat timing +9.8 ps; base +5.3 ps, final stage | revised top 5; top 7 |
-| Slew, both levels | Liberty limits | none over in bank 8 and revised bank 5 (`signoff`), revised top 5 (final stage, worst 97.5%) and top 7 (final stage) | as named |
-| Routing | no overflow, no marker | 0 markers on bank 8, revised bank 5 and revised top 5; top 8 routing at landing (35 markers in its eighth iteration); top 7: 0 | flow reports |
+| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +24.7 ps (base), +24.0 ps (revised), final stage; revised flat timing +24.0 ps | top 8, revised top 5 |
+| Hold, fast corner, top | >= 0 | +2.4 ps (base), +10.0 ps (revised), final stage; revised flat timing +9.8 ps | top 8, revised top 5 |
+| Slew, both levels | Liberty limits | none over in bank 8 and revised bank 5 (`signoff`), top 8 and revised top 5 (ECO stage, worst 96.8% and 97.5%) | as named |
+| Routing | no overflow, no marker | 0 overflow and 0 markers at all four levels of this build | flow reports |
 | Admissions per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Frees per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Request to grant or NACK | <= 8 cycles | 6 cycles | bench `+test=workload` |
@@ -101,20 +102,19 @@ revised bank 5, the same layouts as bank 7 and revised bank 4), the revised
 outline's exit check (on the first release candidate), `make signoff` run
 whole from a clean checkout (first release candidate, about 5.5 hours), the
 Liberty arc check's failures of the second candidate (cause found and fixed
-in the views, passing on the revised bank of this build), and the closure
+in the views, passing on both revised levels of this build), and the closure
 classes of the north input slew, the bank's slew, the top's hold repair and
 its scan-link share, the hold across the bank boundary, the port budget's
 reference and the bank utilization.
 
 Open, each listed in `signoff/pending` where a check reports it:
 
-- Top 8: its detailed route held 35 markers in its eighth iteration after
-  about three hours and was still running at landing (top 7 routed to no
-  marker in about 170 minutes, revised top 5 in 124). Then its ECO, final
-  and view stages, its sign-off run, its own checks and the exit check on
-  top 8 and revised top 5; `make signoff HANDOFF_UPDATE=1` in the same build
-  folder resumes them.
-- Revised top 5: REVISED_TOP_OPEN
+- Top 8: its views, its whole sign-off run, its own checks, and the exit
+  check on top 8 and revised top 5; `make signoff HANDOFF_UPDATE=1` in the
+  same build folder resumes them. Its route took 192 minutes (top 7: about
+  170, revised top 5: 124), so the scan-link margin has not yet shown that
+  one `make signoff` ends within six hours.
+- Revised top 5: its whole sign-off run, still running at landing.
 - The committed hand-off views of the base top are still top 7's (second
   release candidate), whose Liberty models carry the clock-to-output error
   above; those of both banks and of the revised top are this build's.
