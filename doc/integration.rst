@@ -592,8 +592,8 @@ The base outline was signed off at both levels on an earlier flow (bank 5
 and top 5, whole sign-off runs in both modes). The third release candidate
 (run record Third Release Candidate) signed off both banks on the current
 flow (bank 8 and revised bank 5, SIGNOFF PASS) and routed revised top 5
-with no marker (final stage setup +24.0 ps, hold +10.0 ps; flat timing
-passes in both modes). The views under ``handoff/`` of both banks and of the
+with no marker and signed it off (SIGNOFF PASS, setup +24.0 ps, hold
++10.0 ps; flat timing passes in both modes). The views under ``handoff/`` of both banks and of the
 revised top come from that build; those of the base top come from top 7 of
 the second release candidate. The misses below are open today in the
 sign-off pending list and in the project's status, and the list will be

@@ -181,16 +181,18 @@ Whole runs of ``make signoff`` (``--record``), each level in both modes:
      - 29 checks pass; setup +129.6 ps, hold +9.8 ps, IR 0.33% (2.31 mV),
        power 30.10 mW, port-register skew 27.9 ps, clock skew 52.3 ps.
    * - revised top 5
-     - running
-     - started at about 01:38 beside the own checks; it had not ended at
-       02:35, when this record was written.
+     - PASS
+     - 30 checks pass; setup +24.0 ps, hold +10.0 ps, IR 1.09% (7.62 mV),
+       power 154.73 mW, port-register skew 37.4 ps, clock skew 117.0 ps,
+       utilization 52.09%; ended at about 02:40.
    * - top 8
      - not run
      - its final stage ended at about 02:33; its views, sign-off run and
        own checks, and the exit check, were still to run.
 
 The records in ``runs/signoff.csv`` of bank 8 and revised bank 5 equal
-those of bank 7 and revised bank 4, so the file did not change for them.
+those of bank 7 and revised bank 4, so the file did not change for them;
+revised top 5's replace revised top 4's.
 
 A trial of the release bars ran on bank 8 (``signoff run
 signoff/rbm_bank.toml -D variant=base --release``, its own output folder)

@@ -432,7 +432,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
    * - `candidate3`_ revised top 5
      - ``rbm_top``
      - revised, 460.80 x 244.80 um
-     - GDS (final stage; sign-off run in the record)
+     - GDS, ``signoff`` whole, SIGNOFF PASS
      - +24.0
      - 0
      - +10.0

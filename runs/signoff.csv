@@ -56,16 +56,16 @@ rbm_top-revised,bench_frees_per_cycle,2
 rbm_top-revised,bench_grant_latency_max_cycles,6
 rbm_top-revised,bench_window_end_ns,4623
 rbm_top-revised,bench_window_start_ns,1095
-rbm_top-revised,cell_area_um2,7039.5
+rbm_top-revised,cell_area_um2,6889.46
 rbm_top-revised,core_area_um2,112566
 rbm_top-revised,die_area_um2,112804
 rbm_top-revised,excepted_endpoints,60
 rbm_top-revised,exceptions,5
-rbm_top-revised,hold_slack_ns,0.004462
+rbm_top-revised,hold_slack_ns,0.010002
 rbm_top-revised,multicycles,3
 rbm_top-revised,period_ns,1.176
-rbm_top-revised,power_mw,154.847
-rbm_top-revised,setup_slack_ns,0.008464
+rbm_top-revised,power_mw,154.734
+rbm_top-revised,setup_slack_ns,0.024046
 rbm_top-revised,synth_cells,40863
 rbm_top-revised,timed_endpoints,29540
-rbm_top-revised,wire_length_um,525364
+rbm_top-revised,wire_length_um,521437

@@ -40,7 +40,8 @@ had reached:
   Flat timing passes in both modes at both corners (func: setup +24.0 ps,
   hold +9.8 ps at the fast corner; shift hold +10.4 ps), and all 243 own
   check results of the revised build pass, the Liberty arc check among
-  them. Its whole sign-off run was still running at landing.
+  them. Whole sign-off run: SIGNOFF PASS, 30 checks (setup +24.0 ps, hold
+  +10.0 ps, IR 1.09%, power 154.73 mW).
 - Top 8 (base outline): routed with no marker in 192 minutes (35 markers
   stood through its fifth to seventh iterations); final stage setup
   +24.7 ps, hold +2.4 ps, 47,537 cells. Its views, its sign-off run, its
@@ -61,8 +62,8 @@ Two flow changes separate this build from the second release candidate:
 
 The table compares each target of the specification with the latest figure
 of each level: the banks from their whole `signoff` runs, the tops from
-their final stages and flat timing, as named, until their runs are
-recorded.
+their final stages and flat timing, as named (top 8's run is not yet
+recorded).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -78,8 +79,8 @@ recorded.
 | Partition utilization, base / revised | 45% / 53% | 44.61% / 52.39% routed | `signoff` size, bank 8, revised bank 5 |
 | Channels between partitions | <= 10 um | 6.000 um between banks, 1.968 um inside the bank | own channel check, revised build |
 | SLVT share, bank / top | <= 32% | 13.97% / 18.47% (revised bank 5, revised top 5); base 13.97% / 18.84% (second candidate) | own SLVT check, stage report |
-| Static IR drop, bank / top | 1.0% / 1.5% | bank 0.37% (base), 0.33% (revised); top 1.09% (revised top 3, 7.62 mV at u_bank2); the base top's drop with the banks counted has not been read since top 5 (0.95%) | `signoff` |
-| Layers | M1-M6 bank, M1-M7 top | pass `signoff` routing on both banks of this build | `signoff` |
+| Static IR drop, bank / top | 1.0% / 1.5% | bank 0.37% (base), 0.33% (revised); top 1.09% (revised top 5, 7.62 mV); the base top's drop with the banks counted has not been read since top 5 (0.95%) | `signoff` |
+| Layers | M1-M6 bank, M1-M7 top | pass `signoff` routing on both banks and revised top 5 | `signoff` |
 | Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear of cells and of M1-M4 shapes on revised top 5 (own keep-out check); the exit check last passed on the first release candidate | own keep-out check |
 | Scan chains | <= 1,000 flops (top), axi_clk alone | scan shift passes through all chains of both levels of both revisions (second candidate) | own scan-shift check |
 | Mutants caught, bank / top | 85% of 30, 70% of 20 | caught at both levels as the bars require (`signoff` mutants passes) | bank 8, revised bank 5 |
@@ -87,7 +88,7 @@ recorded.
 | Revised pins and keep-out | N, E, W pins unchanged | unchanged in chip coordinates, keep-out clear (exit check passes) | top 6, revised top 3 |
 
 Power of the bank is 30.08 mW in the workload run (bank 8 `signoff`) and
-revised top 4's is 154.85 mW; the SRAMs are modelled by a typical view
+revised top 5's is 154.73 mW; the SRAMs are modelled by a typical view
 only, so timing and power across them are estimates.
 
 ## Closed and open
@@ -114,7 +115,6 @@ Open, each listed in `signoff/pending` where a check reports it:
   same build folder resumes them. Its route took 192 minutes (top 7: about
   170, revised top 5: 124), so the scan-link margin has not yet shown that
   one `make signoff` ends within six hours.
-- Revised top 5: its whole sign-off run, still running at landing.
 - The committed hand-off views of the base top are still top 7's (second
   release candidate), whose Liberty models carry the clock-to-output error
   above; those of both banks and of the revised top are this build's.
