@@ -67,8 +67,12 @@ ci-floorplan:
 #  4. For each revision, side by side: the top's whole sign-off run (6 cores)
 #     beside the own checks (2 threads); then the revised outline's exit
 #     check, which reads both routed tops.
-# Each bank keeps the thread count it was built with (base 8, revised 6),
-# and each top gets 7. Every step runs, and the target fails if any failed.
+# Each bank keeps the thread count it was built with (base 8, revised 6).
+# The base top gets 8 threads and the revised top 6: at 7 each (third
+# release candidate) the revised top's detailed route ended after 124
+# minutes and the base top's after 192, which left six cores idle for an
+# hour on the longest stream. Every step runs, and the target fails if any
+# failed.
 # Each sign-off run is recorded in runs/signoff.csv. With RELEASE=1 the runs
 # apply the release bars instead (signoff run --release), which compare the
 # figures with the recorded ones, so a release follows a recorded run of the
@@ -78,9 +82,10 @@ ci-floorplan:
 # each stream runs its own steps one at a time.
 SIGNOFF_BANK_THREADS_base    := 8
 SIGNOFF_BANK_THREADS_revised := 6
-SIGNOFF_TOP_THREADS          := 7
+SIGNOFF_TOP_THREADS_base     := 8
+SIGNOFF_TOP_THREADS_revised  := 6
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
-signoff_env = VARIANT=$(1) THREADS=$(SIGNOFF_BANK_THREADS_$(1)) TOP_THREADS=$(SIGNOFF_TOP_THREADS)
+signoff_env = VARIANT=$(1) THREADS=$(SIGNOFF_BANK_THREADS_$(1)) TOP_THREADS=$(SIGNOFF_TOP_THREADS_$(1))
 
 .PHONY: signoff signoff-views-base signoff-views-revised signoff-base signoff-revised signoff-one \
         signoff-one-bank signoff-one-top signoff-one-topcheck signoff-one-own

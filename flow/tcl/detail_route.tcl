@@ -12,10 +12,14 @@ set_layers
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# The router writes its markers every fifth iteration as well as at the
+# end: top 8's 35 lasting markers stood through its fifth to seventh
+# iterations (about 50 of its 192 minutes) and the step of ten wrote none of
+# them. The reports change nothing in the route.
 set drc_report $build/reports/5_route_drc.rpt
 tee -variable drt_log [list detailed_route \
   -output_drc           $drc_report \
-  -drc_report_iter_step 10 \
+  -drc_report_iter_step 5 \
   -verbose              1]
 
 # Markers left after the last iteration

@@ -153,7 +153,7 @@ Other targets:
 | `make trial-revised` | both levels floorplanned in the revised outline, pin comparison |
 | `make bank-views VARIANT=base` | bank to GDS and its abstract and per-corner Liberty views |
 | `make top-final VARIANT=base` | bank views, then the top to GDS |
-| `make signoff` | both revisions side by side from the committed files, threads pinned (banks 8 and 6, tops 7): both levels of each to GDS and their hand-off views, the whole `signoff` run of each level (recorded in `runs/signoff.csv`), the own checks, then the revised outline's exit check (hours, outside CI). The committed hand-off views are left as they are, so each sign-off run holds them to the fresh build; `RELEASE=1` applies the release bars, `HANDOFF_UPDATE=1` copies the built views over the committed ones first |
+| `make signoff` | both revisions side by side from the committed files, threads pinned (banks 8 and 6, base top 8, revised top 6): both levels of each to GDS and their hand-off views, the whole `signoff` run of each level (recorded in `runs/signoff.csv`), the own checks, then the revised outline's exit check (hours, outside CI). The committed hand-off views are left as they are, so each sign-off run holds them to the fresh build; `RELEASE=1` applies the release bars, `HANDOFF_UPDATE=1` copies the built views over the committed ones first |
 | `make signoff-one VARIANT=base` | the same for one revision whose bank views and base top synthesis are built |
 | `make handoff VARIANT=base` | GDS, abstracts, timing models, netlists, SPEF, SDC and pin tables of both levels in `build/handoff/base`, the text views and manifests copied over the committed ones in `handoff/base` |
 | `make own-checks` | the project's own checks on the final databases (`OWN_STAGE` for an earlier stage) |
@@ -162,7 +162,8 @@ Other targets:
 
 Build outputs go to `build/`. The flow runs the bank at eight threads and the
 top at twelve unless told otherwise (`THREADS`, `TOP_THREADS`); `make signoff`
-pins the base bank at 8, the revised bank at 6 and both tops at 7. A stage
+pins the base bank at 8, the revised bank at 6, the base top at 8 and the
+revised top at 6. A stage
 repeats exactly only at the same count, so the committed views repeat only
 under `make signoff`.
 
