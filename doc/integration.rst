@@ -451,7 +451,11 @@ dropped 0.95% on ``VDD`` (6.66 mV at ``u_bank2``) and read 154.3 mW (run
 record Closure, section 4.2). In the revised outline, revised bank 2's run
 read 30.10 mW, and revised top 2 dropped 1.09% on ``VDD`` and 1.08% on
 ``VSS`` (7.62 mV at ``u_bank2``) and read 154.5 mW (run record Revised
-Outline, section 3.5).
+Outline, section 3.5). In the third release candidate, whose views are the
+committed ones, bank 8 dropped 0.37% (2.60 mV) and read 30.08 mW, revised
+bank 5 0.33% (2.31 mV) and 30.10 mW, top 8 0.95% (6.66 mV) and 154.38 mW,
+and revised top 5 1.09% (7.62 mV) and 154.73 mW (run record Third Release
+Candidate, section 5).
 
 9 Keep-Out
 ==========
@@ -578,8 +582,9 @@ The views have the following limits.
   must be applied to them. The SPEF is read after the SDC: read before it,
   the SDC's 10 fF output load stayed in every clock-to-output arc (27 to
   31 ps at the slow corner, 13 to 18 ps at the fast corner on the bank), an
-  error that the views of the second release candidate carried and that the
-  base top's committed views still carry (Known Misses).
+  error that the views of the second release candidate carried. The
+  committed views of both levels of both revisions now come from the third
+  release candidate, which reads the SPEF after the SDC.
 * The SRAM Liberty is typical-only and is used at all three corners with a
   10% derate. Timing and power figures across an SRAM, and the slow and fast
   models of both levels, are therefore estimates.
@@ -588,24 +593,22 @@ The views have the following limits.
 12 Known Misses
 ===============
 
-The base outline was signed off at both levels on an earlier flow (bank 5
-and top 5, whole sign-off runs in both modes). The third release candidate
-(run record Third Release Candidate) signed off both banks on the current
-flow (bank 8 and revised bank 5, SIGNOFF PASS) and routed revised top 5
-with no marker and signed it off (SIGNOFF PASS, setup +24.0 ps, hold
-+10.0 ps; flat timing passes in both modes). The views under ``handoff/`` of both banks and of the
-revised top come from that build; those of the base top come from top 7 of
-the second release candidate. The misses below are open today in the
-sign-off pending list and in the project's status, and the list will be
-updated at release.
+The third release candidate (run record Third Release Candidate) signed
+off every level of both revisions on the current flow: bank 8, top 8,
+revised bank 5 and revised top 5 are SIGNOFF PASS, the own checks of both
+revisions pass, and the revised outline's exit check passes. The views
+under ``handoff/`` come from that build. Release 1.0 has not been made,
+since that build was not run in one piece and its stage times add up to
+more than six hours. The misses below are open today in the sign-off
+pending list and in the project's status, and the list will be updated at
+release.
 
-* Top 8's detailed route had not converged when this was written (35
-  markers in its eighth iteration), so the base top of this flow is neither
-  routed nor signed off, and the exit check has not run on this build.
-* The base top's committed Liberty models (top 7) carry the SDC's 10 fF
-  output load in every clock-to-output arc, so they read the top's outputs
-  late by about the delay of that load; apply them with that in mind until
-  they are rebuilt.
+* Top 8's hold is +1.0 ps in its sign-off run at the fast corner (+5.3 ps
+  typical, +10.6 ps slow), against +14.9 ps at global route. Its worst hold
+  path runs from the input port ``req1_header[50]`` to its first register,
+  so on the base outline the port budgets' hold side of the request inputs
+  has about 1 ps to spare; the chip's driver of those inputs should not
+  arrive earlier than the budget says.
 * The revised bank buffers the clock pin of its far SRAM (``u_desc2``) on a
   branch of its own, which the base bank does not; the base bank's port
   registers are within 14.2 ps without it. The two revisions' bank trees

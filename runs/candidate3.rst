@@ -22,6 +22,13 @@ stage was kept, the six bank views were written again, and both tops were
 built from their synthesis on. Apart from the lost minutes, the build is
 that of ``c3a739b`` from an empty folder.
 
+The run was stopped again at about 02:40, seven minutes into top 8's
+sign-off run. Its remaining steps ran from 02:54 in the same checkout and
+build folder, by the targets that ``make signoff`` calls for them:
+top 8's hand-off views (found up to date), its whole sign-off run beside
+the own checks of the base outline, and then the revised outline's exit
+check. No stage ran again.
+
 Every level starts from the synthesized netlists of the base outline
 (section 7).
 
@@ -92,9 +99,26 @@ From the stage logs and files of the build folder:
      - 192 minutes (23:06 to 02:17), no marker
    * - top 8, ECO stage
      - 7 minutes
+   * - top 8, final stage, GDS and views
+     - 7, 1 and 5 minutes (views by 02:37)
+   * - top 8, sign-off run (``-j 6``), beside the own checks
+     - 73 minutes (02:54 to 04:07), beside the first hour of the next
+       build
+   * - exit check of the revised outline
+     - about 2 minutes (to 04:10)
 
 The two detailed routes ran side by side at 7 threads each, and took about
 44 GB of the machine's 47 GB together during their first passes.
+
+The run was not timed in one piece. On the base stream, which is the
+longer one, the stage logs add up to 54 minutes for the bank to its views,
+246 minutes for the top from its synthesis to its views (192 of them in
+the detailed route), and revised top 5's sign-off run took 59 minutes
+alone: about 6 hours and 2 minutes with the exit check, so one ``make
+signoff`` of this flow does not end within six hours. The revised stream
+ended about an hour earlier, and while top 8's route went on alone, six of
+the machine's cores stood idle. The next build therefore gives the base
+top 8 threads and the revised top 6 (commit ``0d2de54``).
 
 4 Results
 =========
@@ -186,13 +210,20 @@ Whole runs of ``make signoff`` (``--record``), each level in both modes:
        power 154.73 mW, port-register skew 37.4 ps, clock skew 117.0 ps,
        utilization 52.09%; ended at about 02:40.
    * - top 8
-     - not run
-     - its final stage ended at about 02:33; its views, sign-off run and
-       own checks, and the exit check, were still to run.
+     - PASS
+     - 30 checks pass; setup +24.7 ps, hold +1.0 ps (fast corner; +5.3 ps
+       typical, +10.6 ps slow), IR 0.95% (6.66 mV), power 154.38 mW,
+       port-register skew 25.1 ps, clock skew 71.6 ps, utilization 50.71%.
 
 The records in ``runs/signoff.csv`` of bank 8 and revised bank 5 equal
 those of bank 7 and revised bank 4, so the file did not change for them;
-revised top 5's replace revised top 4's.
+revised top 5's and top 8's replace revised top 4's and top 7's.
+
+Every level of both revisions of this build is SIGNOFF PASS. Top 8's hold
+is the thinnest figure: +1.0 ps in its sign-off run against +2.4 ps in its
+final stage and +14.9 ps at global route. The ECO stage repairs hold to
+2 ps, and sign-off reads about 1.4 ps less. The path runs from the input
+port ``req1_header[50]`` to ``u_admission/u_input/in_header[114]``.
 
 A trial of the release bars ran on bank 8 (``signoff run
 signoff/rbm_bank.toml -D variant=base --release``, its own output folder)
@@ -204,35 +235,46 @@ which needs every level of both revisions to pass in one build first.
 6 Own Checks
 ============
 
-The own checks of the revised outline ran beside revised top 5's sign-off
-run, on this build's final databases: 243 results, every one a pass
+The own checks of each revision ran beside its top's sign-off run, on this
+build's final databases: 243 results for each revision, every one a pass
 (flat timing, scan shift through every chain, reset simulation,
 utilization, SLVT share, channels, port-register skew and insertion,
 keep-out, netlist ports, LEF pins and Liberty arcs of both levels).
 
-Flat timing, both netlists with their own extractions:
+Flat timing, both netlists with their own extractions, in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner
-     - Setup WNS
-     - Hold WNS
+     - Top 8 setup / hold
+     - Revised top 5 setup / hold
    * - func, slow
-     - +24.0
-     - +27.5
+     - +24.7 / +21.1
+     - +24.0 / +27.5
    * - func, fast
-     - +280.4
-     - +9.8
+     - +281.8 / +3.9
+     - +280.4 / +9.8
    * - shift, slow
-     - +5240.6
-     - +32.6
+     - +5207.5 / +20.1
+     - +5240.6 / +32.6
    * - shift, fast
-     - +5535.3
-     - +10.4
+     - +5513.6 / +9.9
+     - +5535.3 / +10.4
+
+Top 8's fast-corner hold reads +3.9 ps in flat timing and +1.0 ps in its
+sign-off run. Flat timing picks the port budgets' reference register among
+the registers of top and banks, and the sign-off run, which times the
+banks by their Liberty views, among the top's; that
+this explains the difference follows from reasoning and was not measured.
+
+The exit check of the revised outline read top 8 and revised top 5: it
+passes, with the 500 west, east and north pins in their chip coordinates
+(edge, layer, size, on the revised die's tracks) and the keep-out clear of
+cells and of M1 to M4 shapes.
 
 The Liberty arc check, which failed on all 48 samples of the second
-candidate, passes on all 48 of this build's revised views: model and
+candidate, passes on all 48 samples of each revision's views: model and
 layout agree to the 0.01 ps printed on every sampled arc (for instance
 ``free_slot[2]`` setup rise -4.39 ps hold rise 92.50 ps at the slow corner,
 model and layout alike).
@@ -251,7 +293,9 @@ of every build since bank 5 and top 5)::
 8 Pictures
 ==========
 
-``runs/img/top5_revised_final.png`` (revised top 5 routed) and
+``runs/img/top5_revised_final.png`` (revised top 5 routed),
 ``runs/img/top5_revised_congestion.png`` (its global-route congestion),
-each written by the flow's image stage of this build. Bank 8's layout is
+``runs/img/top8_final.png`` (top 8 routed) and
+``runs/img/top8_congestion.png`` (its global-route congestion), each
+written by the flow's image stage of this build. Bank 8's layout is
 bank 7's (``runs/img/bank7_final.png``).

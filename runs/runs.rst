@@ -444,10 +444,10 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
    * - `candidate3`_ top 8
      - ``rbm_top``
      - base, 460.80 x 288.00 um
-     - GDS (final stage; sign-off run not started)
+     - GDS, ``signoff`` whole, SIGNOFF PASS
      - +24.7
      - 0
-     - +2.4
+     - +1.0
      - 0
      - 0
      - 47,537

@@ -10,9 +10,9 @@ bank partition `rbm_bank` (768 slots and five SRAMs each) under the top
 `rbm_top` (four SRAMs), 24 `fakeram_256x64` macros in all. An AXI4-Lite block on
 the divided `axi_clk` holds watermarks, quotas and counters.
 
-![Top level routed, base outline](runs/img/top6_final.png)
+![Top level routed, base outline](runs/img/top8_final.png)
 
-The picture shows the routed top of the base outline (top 6, 460.80 x 288.00 um):
+The picture shows the routed top of the base outline (top 8, 460.80 x 288.00 um):
 the four banks along the north edge, the top logic in the band below them,
 the keep-out and the four retry-table SRAMs east of it.
 
@@ -21,33 +21,38 @@ the keep-out and the four retry-table SRAMs east of it.
 Release 1.0 has not been made. The RTL is frozen at commit `0be946b`
 (specification, section 12.7).
 
-The latest build is the third release candidate of `runs/candidate3.rst`:
-`make signoff HANDOFF_UPDATE=1` from an empty build folder, threads pinned
-(banks 8 and 6, tops 7), started at 21:27 UTC in a clean checkout of
-`2ac5221` and continued at 22:31 in one of `c3a739b` on the same folder,
-which kept every bank stage and rebuilt the views and both tops (the
-commits differ in `flow/tcl/views.tcl` alone). Its levels are bank 8,
-top 8, revised bank 5 and revised top 5. At the commit that records it, it
-had reached:
+The latest complete build is the third release candidate of
+`runs/candidate3.rst`: `make signoff HANDOFF_UPDATE=1` from an empty build
+folder, threads pinned (banks 8 and 6, tops 7), started at 21:27 UTC in a
+clean checkout of `2ac5221` and continued at 22:31 in one of `c3a739b` on
+the same folder, which kept every bank stage and rebuilt the views and both
+tops (the commits differ in `flow/tcl/views.tcl` alone). Stopped once more
+seven minutes into top 8's sign-off run, its remaining steps ran from 02:54
+UTC by the same targets, with no stage run again. Its levels are bank 8,
+top 8, revised bank 5 and revised top 5, and every one is SIGNOFF PASS:
 
-- Bank 8 (base outline): SIGNOFF PASS, 29 checks (setup +78.9 ps, hold
-  +3.9 ps, IR 0.37%, utilization 44.61% against 45%), the same figures as
-  bank 7: the layout repeats at the pinned thread count.
-- Revised bank 5: SIGNOFF PASS, 29 checks (setup +129.6 ps, hold +9.8 ps,
-  IR 0.33%, utilization 52.39% against 53%), the same as revised bank 4.
-- Revised top 5: routed with no marker in 124 minutes; final stage setup
-  +24.0 ps, hold +10.0 ps, worst slew 97.5% of its limit, 47,783 cells.
-  Flat timing passes in both modes at both corners (func: setup +24.0 ps,
-  hold +9.8 ps at the fast corner; shift hold +10.4 ps), and all 243 own
-  check results of the revised build pass, the Liberty arc check among
-  them. Whole sign-off run: SIGNOFF PASS, 30 checks (setup +24.0 ps, hold
-  +10.0 ps, IR 1.09%, power 154.73 mW).
-- Top 8 (base outline): routed with no marker in 192 minutes (35 markers
-  stood through its fifth to seventh iterations); final stage setup
-  +24.7 ps, hold +2.4 ps, 47,537 cells. Its views, its sign-off run, its
-  own checks and the exit check had not run at landing.
+- Bank 8 (base outline): 29 checks (setup +78.9 ps, hold +3.9 ps, IR
+  0.37%, utilization 44.61% against 45%), the same figures as bank 7: the
+  layout repeats at the pinned thread count.
+- Revised bank 5: 29 checks (setup +129.6 ps, hold +9.8 ps, IR 0.33%,
+  utilization 52.39% against 53%), the same as revised bank 4.
+- Top 8 (base outline): routed with no marker in 192 minutes; 30 checks
+  (setup +24.7 ps, hold +1.0 ps at the fast corner, IR 0.95%, power
+  154.38 mW, 47,537 cells).
+- Revised top 5: routed with no marker in 124 minutes; 30 checks (setup
+  +24.0 ps, hold +10.0 ps, IR 1.09%, power 154.73 mW, 47,783 cells).
+- The own checks of both revisions pass (243 results each; flat timing in
+  both modes at both corners, scan shift, reset simulation, LEF pins and
+  Liberty arcs among them), and so does the revised outline's exit check.
 
-Two flow changes separate this build from the second release candidate:
+The build was not run in one piece, and its stage times on the base stream
+add up to about 6 hours and 2 minutes, so it does not show that one
+`make signoff` ends within six hours. A new build of `0d2de54`, which
+gives the base top 8 threads and the revised top 6 (top 8's route ran
+alone for an hour with six cores idle), started at 03:08 UTC on
+25 December.
+
+Two flow changes separate the third release candidate from the second:
 
 - The top repairs its scan links to 15 ps of hold and its functional paths
   to 20 ps. Top 7 had repaired everything to 20 ps and took 3,370
@@ -57,38 +62,38 @@ Two flow changes separate this build from the second release candidate:
   SPEF read first, the SDC's 10 fF output load stayed in every
   clock-to-output arc of the views: bank 7's were 27 to 31 ps high at the
   slow corner and 13 to 18 ps at the fast corner. This was the cause of the
-  Liberty arc check's failures on the second candidate; on this build it
-  passes. The tops of this build are closed on the corrected bank views.
+  Liberty arc check's failures on the second candidate; on the third it
+  passes. The tops of the third candidate are closed on the corrected bank
+  views.
 
-The table compares each target of the specification with the latest figure
-of each level: the banks from their whole `signoff` runs, the tops from
-their final stages and flat timing, as named (top 8's run is not yet
-recorded).
+The table compares each target of the specification with the figures of
+the third release candidate, from the whole `signoff` runs and the own
+checks, as named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +78.9 ps (base), +129.6 ps (revised), `signoff` | bank 8, revised bank 5 |
 | Hold, fast corner, bank | >= 0 | +3.9 ps (base), +9.8 ps (revised), `signoff` | bank 8, revised bank 5 |
-| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +24.7 ps (base), +24.0 ps (revised), final stage; revised flat timing +24.0 ps | top 8, revised top 5 |
-| Hold, fast corner, top | >= 0 | +2.4 ps (base), +10.0 ps (revised), final stage; revised flat timing +9.8 ps | top 8, revised top 5 |
-| Slew, both levels | Liberty limits | none over in bank 8 and revised bank 5 (`signoff`), top 8 and revised top 5 (ECO stage, worst 96.8% and 97.5%) | as named |
+| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +24.7 ps (base), +24.0 ps (revised), `signoff`; flat timing +24.7 ps and +24.0 ps | top 8, revised top 5 |
+| Hold, fast corner, top | >= 0 | +1.0 ps (base), +10.0 ps (revised), `signoff`; flat timing +3.9 ps and +9.8 ps | top 8, revised top 5 |
+| Slew, both levels | Liberty limits | none over (`signoff` electrical at all four levels; ECO stage worst 96.8% and 97.5% at the tops) | bank 8, top 8, revised bank 5, revised top 5 |
 | Routing | no overflow, no marker | 0 overflow and 0 markers at all four levels of this build | flow reports |
 | Admissions per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Frees per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Request to grant or NACK | <= 8 cycles | 6 cycles | bench `+test=workload` |
 | Partition utilization, base / revised | 45% / 53% | 44.61% / 52.39% routed | `signoff` size, bank 8, revised bank 5 |
-| Channels between partitions | <= 10 um | 6.000 um between banks, 1.968 um inside the bank | own channel check, revised build |
-| SLVT share, bank / top | <= 32% | 13.97% / 18.47% (revised bank 5, revised top 5); base 13.97% / 18.84% (second candidate) | own SLVT check, stage report |
-| Static IR drop, bank / top | 1.0% / 1.5% | bank 0.37% (base), 0.33% (revised); top 1.09% (revised top 5, 7.62 mV); the base top's drop with the banks counted has not been read since top 5 (0.95%) | `signoff` |
-| Layers | M1-M6 bank, M1-M7 top | pass `signoff` routing on both banks and revised top 5 | `signoff` |
-| Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear of cells and of M1-M4 shapes on revised top 5 (own keep-out check); the exit check last passed on the first release candidate | own keep-out check |
-| Scan chains | <= 1,000 flops (top), axi_clk alone | scan shift passes through all chains of both levels of both revisions (second candidate) | own scan-shift check |
-| Mutants caught, bank / top | 85% of 30, 70% of 20 | caught at both levels as the bars require (`signoff` mutants passes) | bank 8, revised bank 5 |
-| Coverage, bank / top | 90% lines and branches | 100% lines and branches at the bank (`signoff` coverage) | bank 8, revised bank 5 |
-| Revised pins and keep-out | N, E, W pins unchanged | unchanged in chip coordinates, keep-out clear (exit check passes) | top 6, revised top 3 |
+| Channels between partitions | <= 10 um | 6.000 um between banks, 1.968 um inside the bank, both revisions | own channel check, third candidate |
+| SLVT share, bank / top | <= 32% | 13.92% / 18.68% (bank 8, top 8), 13.97% / 18.47% (revised bank 5, revised top 5) | own SLVT check |
+| Static IR drop, bank / top | 1.0% / 1.5% | bank 0.37% (base), 0.33% (revised); top 0.95% (top 8, 6.66 mV), 1.09% (revised top 5, 7.62 mV) | `signoff` ir |
+| Layers | M1-M6 bank, M1-M7 top | pass `signoff` routing at all four levels | `signoff` |
+| Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear of cells and of M1-M4 shapes on top 8 and revised top 5 | own keep-out check, exit check |
+| Scan chains | <= 1,000 flops (top), axi_clk alone | scan shift passes through all chains of both levels of both revisions | own scan-shift check, third candidate |
+| Mutants caught, bank / top | 85% of 30, 70% of 20 | bank 100%, top 96.7% (`signoff` mutants; the one survivor has a pending row) | all four levels |
+| Coverage, bank / top | 90% lines and branches | bank 100% lines and branches, top 99.6% lines and 99.0% branches (`signoff` coverage) | all four levels |
+| Revised pins and keep-out | N, E, W pins unchanged | 500 pins unchanged in chip coordinates, keep-out clear (exit check passes) | top 8, revised top 5 |
 
-Power of the bank is 30.08 mW in the workload run (bank 8 `signoff`) and
-revised top 5's is 154.73 mW; the SRAMs are modelled by a typical view
+Power of the bank is 30.08 mW in the workload run (bank 8 `signoff`), top
+8's is 154.38 mW and revised top 5's 154.73 mW; the SRAMs are modelled by a typical view
 only, so timing and power across them are estimates.
 
 ## Closed and open
@@ -97,31 +102,24 @@ Closed: the specification with its review table, the two Murphi models
 (`make model`), the RTL (frozen), the self-checking bench with a runner that
 shows each planted fault caught (`make own-bench-faults`), the constraints of
 both modes, the outline at RTL freeze, the flow of both levels through GDS,
-the sign-off of both levels in the base outline on the flow of `b619d83`
-(bank 5, top 5), the sign-off of both banks on the head flow (bank 8,
-revised bank 5, the same layouts as bank 7 and revised bank 4), the revised
-outline's exit check (on the first release candidate), `make signoff` run
+the sign-off of every level of both revisions on the head flow of the third
+release candidate (bank 8, top 8, revised bank 5, revised top 5, SIGNOFF
+PASS), their own checks and the revised outline's exit check on that build,
+the hand-off views of both revisions from that build, `make signoff` run
 whole from a clean checkout (first release candidate, about 5.5 hours), the
 Liberty arc check's failures of the second candidate (cause found and fixed
-in the views, passing on both revised levels of this build), and the closure
-classes of the north input slew, the bank's slew, the top's hold repair and
-its scan-link share, the hold across the bank boundary, the port budget's
-reference and the bank utilization.
+in the views), and the closure classes of the north input slew, the bank's
+slew, the top's hold repair and its scan-link share, the hold across the
+bank boundary, the port budget's reference and the bank utilization.
 
 Open, each listed in `signoff/pending` where a check reports it:
 
-- Top 8: its views, its whole sign-off run, its own checks, and the exit
-  check on top 8 and revised top 5; `make signoff HANDOFF_UPDATE=1` in the
-  same build folder resumes them. Its route took 192 minutes (top 7: about
-  170, revised top 5: 124), so the scan-link margin has not yet shown that
-  one `make signoff` ends within six hours.
-- The committed hand-off views of the base top are still top 7's (second
-  release candidate), whose Liberty models carry the clock-to-output error
-  above; those of both banks and of the revised top are this build's.
 - Release 1.0: every level SIGNOFF PASS in one `make signoff` from a clean
-  checkout within six hours, then `make signoff RELEASE=1` on that build.
-  With top 8's route not converged, this build does not yet show that the
-  six hours hold.
+  checkout within six hours, then the release bars on that build. The
+  third candidate passes every level but was not run in one piece, and its
+  stage times add up to about 6 hours and 2 minutes on the base stream.
+- Top 8's hold at sign-off is +1.0 ps (fast corner, input port
+  `req1_header[50]`), against +14.9 ps at global route.
 - The ECO stage still repairs by cell flavour swaps only. Its path that adds
   cells routes a bank to no marker but moves one untouched wire, which the
   stage rejects (`runs/eco_stage.rst`, section 6).
