@@ -232,7 +232,10 @@ paths alone has been reported, so the margin that a given skew would leave is
 not known. Inside the block the ``axi_clk`` tree is balanced to ``clk`` at the
 crossing registers. In top 4 it took seven root stages to meet the ``clk``
 registers, which stand at about 648 ps of insertion delay (run record Second
-Full Pass, section 4.1).
+Full Pass, section 4.1). In top 8's sign-off run the mean clock arrival at
+the registers is 562.9 ps for ``clk`` and 550.2 ps for ``axi_clk`` at the
+slow corner, and 330.5 and 320.4 ps at the fast corner (run record Third
+Release Candidate, section 5).
 
 In ``shift`` mode the constraints generate ``axi_clk`` from ``clk`` by division
 by one, so the chip must drive both pins with the same 100 MHz (10 ns) clock,
@@ -402,7 +405,11 @@ Shift runs at 100 MHz on both clocks with ``scan_en`` at 1 (section 4). A shift
 simulation through all 16 chains on the netlists of top 4 and bank 4 passed.
 The later flow stitches the chains again leaf by leaf after the clock tree
 is built and keeps their ports, flip-flops and lengths. Its rerun on top 4
-shifted all 16 chains at gate level (run record Closure, section 2.4).
+shifted all 16 chains at gate level (run record Closure, section 2.4). On
+the final netlists of both revisions of the third release candidate, the
+shift simulation passes through all 16 chains of the top and both chains of
+the bank, each bank chain 1,518 flip-flops long (run record Third Release
+Candidate, section 6).
 
 In ``func`` mode ``scan_en`` must be held at 0, and the scan flip-flops then
 load their functional inputs, so the scan ports carry no data. The ASAP7 scan
@@ -470,9 +477,10 @@ lies in the top band, below ``u_bank1``, and no bank pin stands above it.
 Inside the box the block has no rows, a placement blockage and routing
 obstructions on M1 to M4. Supply straps and signal routes on M5 to M7 pass
 over it. The project's keep-out check found the box clear of cells and of
-M1 to M4 shapes on the routed base top. The top's abstract has not yet been
-written, so how its obstructions show the box to the chip has not been
-checked.
+M1 to M4 shapes on the routed tops of both revisions of the third release
+candidate. The top's abstract obstructs every layer from M1 to M7 over the
+whole die, the box included, so the chip routes nothing across the block
+below M8 and the box needs no entry of its own in the abstract.
 
 10 South Strip of the Revised Outline
 =====================================
@@ -512,7 +520,8 @@ edge and layer, and the keep-out box unchanged (run record Second Full Pass,
 section 5). On the routed tops (top 5 and revised top 2) the exit check
 passes: the 500 pins keep their chip coordinates, edge, layer and size, and
 the revised keep-out holds no cell and no M1 to M4 shape (run record Revised
-Outline, section 3.5).
+Outline, section 3.5). It passes again on top 8 and revised top 5 (run
+record Third Release Candidate, section 6).
 
 11 Views
 ========
