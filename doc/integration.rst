@@ -233,9 +233,9 @@ not known. Inside the block the ``axi_clk`` tree is balanced to ``clk`` at the
 crossing registers. In top 4 it took seven root stages to meet the ``clk``
 registers, which stand at about 648 ps of insertion delay (run record Second
 Full Pass, section 4.1). In top 8's sign-off run the mean clock arrival at
-the registers is 562.9 ps for ``clk`` and 550.2 ps for ``axi_clk`` at the
-slow corner, and 330.5 and 320.4 ps at the fast corner (run record Third
-Release Candidate, section 5).
+the port registers is 562.9 ps for ``clk`` (458 registers) and 550.2 ps for
+``axi_clk`` (83) at the slow corner, and 330.5 and 320.4 ps at the fast
+corner (run record Third Release Candidate, section 5).
 
 In ``shift`` mode the constraints generate ``axi_clk`` from ``clk`` by division
 by one, so the chip must drive both pins with the same 100 MHz (10 ns) clock,
@@ -608,9 +608,9 @@ revised bank 5 and revised top 5 are SIGNOFF PASS, the own checks of both
 revisions pass, and the revised outline's exit check passes. The views
 under ``handoff/`` come from that build. Release 1.0 has not been made,
 since that build was not run in one piece and its stage times add up to
-more than six hours. The misses below are open today in the sign-off
-pending list and in the project's status, and the list will be updated at
-release.
+about six hours, with nothing to spare. The misses and thin margins below
+are those of the project's status; the sign-off pending list holds the one
+that a check reports (top mutant 6). The list will be updated at release.
 
 * Top 8's hold is +1.0 ps in its sign-off run at the fast corner (+5.3 ps
   typical, +10.6 ps slow), against +14.9 ps at global route. Its worst hold
@@ -620,7 +620,7 @@ release.
   arrive earlier than the budget says.
 * The revised bank buffers the clock pin of its far SRAM (``u_desc2``) on a
   branch of its own, which the base bank does not; the base bank's port
-  registers are within 14.2 ps without it. The two revisions' bank trees
+  registers are within 12.6 ps without it (bank 8's sign-off run). The two revisions' bank trees
   therefore differ by that one buffer.
 * Top mutant 6 (bit 2 of lane 0's ``update_retried_class`` flip-flop stuck
   at 0) survives all testbench runs, and no proof has decided whether the

@@ -6,8 +6,8 @@ Third Release Candidate
 =======
 
 Both revisions were rebuilt from an empty build folder by ``make signoff
-HANDOFF_UPDATE=1``, threads pinned as ``make signoff`` pins them (base bank
-8, revised bank 6, both tops 7). The levels are named bank 8 and top 8
+HANDOFF_UPDATE=1``, threads pinned as ``make signoff`` pinned them at
+``c3a739b`` (base bank 8, revised bank 6, both tops 7). The levels are named bank 8 and top 8
 (base outline), revised bank 5 and revised top 5.
 
 The run started at 21:27 UTC in a clean checkout of commit ``2ac5221``.
@@ -17,13 +17,15 @@ clock-to-output arc (section 2). The run was stopped at 22:29, the fix was
 committed as ``c3a739b``, and ``make signoff HANDOFF_UPDATE=1`` went on at
 22:31 in a clean checkout of ``c3a739b`` on the same build folder. The two
 commits differ in ``flow/tcl/views.tcl`` alone. A stage runs again when the
-content of one of its inputs changes, so every bank stage up to the final
-stage was kept, the six bank views were written again, and both tops were
-built from their synthesis on. Apart from the lost minutes, the build is
+content of one of its inputs changes. The bank's synthesis ran again, since
+its command names the checkout's folder, and gave the same netlist (section
+7), so every later bank stage up to the final stage was kept, the six bank
+views were written again, and both tops were built from their synthesis
+on. Apart from the lost minutes, the build is
 that of ``c3a739b`` from an empty folder.
 
-The run was stopped again at about 02:40, seven minutes into top 8's
-sign-off run. Its remaining steps ran from 02:54 in the same checkout and
+The run was stopped again at about 02:40, two minutes into top 8's
+sign-off run (started at 02:37). Its remaining steps ran from 02:54 in the same checkout and
 build folder, by the targets that ``make signoff`` calls for them:
 top 8's hand-off views (found up to date), its whole sign-off run beside
 the own checks of the base outline, and then the revised outline's exit
@@ -90,11 +92,11 @@ From the stage logs and files of the build folder:
    * - banks' sign-off runs beside the tops' builds (``-j 2``)
      - both SIGNOFF PASS by 23:03
    * - both tops, synthesis to global route (7 threads each)
-     - 22:35 to 23:06 (base) and 23:08 (revised)
+     - 22:33 to 23:06 (base) and 23:08 (revised)
    * - revised top 5, detailed route
      - 124 minutes, no marker
    * - revised top 5, ECO and final stages
-     - 8 and 8 minutes; views by 01:38
+     - 8 and 8 minutes; views by 01:35
    * - top 8, detailed route
      - 192 minutes (23:06 to 02:17), no marker
    * - top 8, ECO stage
@@ -102,7 +104,7 @@ From the stage logs and files of the build folder:
    * - top 8, final stage, GDS and views
      - 7, 1 and 5 minutes (views by 02:37)
    * - top 8, sign-off run (``-j 6``), beside the own checks
-     - 73 minutes (02:54 to 04:07), beside the first hour of the next
+     - 72 minutes (02:55 to 04:07), beside the first hour of the next
        build
    * - exit check of the revised outline
      - about 2 minutes (to 04:10)
@@ -111,11 +113,12 @@ The two detailed routes ran side by side at 7 threads each, and took about
 44 GB of the machine's 47 GB together during their first passes.
 
 The run was not timed in one piece. On the base stream, which is the
-longer one, the stage logs add up to 54 minutes for the bank to its views,
-246 minutes for the top from its synthesis to its views (192 of them in
-the detailed route), and revised top 5's sign-off run took 59 minutes
-alone: about 6 hours and 2 minutes with the exit check, so one ``make
-signoff`` of this flow does not end within six hours. The revised stream
+longer one, the stage logs add up to 54 minutes for the bank to its views
+and 244 minutes for the top from its synthesis to its views (192 of them in
+the detailed route). With revised top 5's sign-off run, 59 minutes alone,
+and the exit check's 2 minutes, that makes about 360 minutes, so one
+``make signoff`` of this flow would end at the six-hour limit with nothing
+to spare. The revised stream
 ended about an hour earlier, and while top 8's route went on alone, six of
 the machine's cores stood idle. The next build therefore gives the base
 top 8 threads and the revised top 6 (commit ``0d2de54``).
@@ -151,7 +154,7 @@ thread count is pinned.
      - 0
      - 0
    * - detailed route, markers
-     - 0 (after 35 through the fifth to seventh iterations)
+     - 0 (after 36, 35 and 35 in the fifth to seventh iterations)
      - 0
    * - ECO stage, setup / hold
      - +24.7 / +2.4
@@ -208,12 +211,15 @@ Whole runs of ``make signoff`` (``--record``), each level in both modes:
      - PASS
      - 30 checks pass; setup +24.0 ps, hold +10.0 ps, IR 1.09% (7.62 mV),
        power 154.73 mW, port-register skew 37.4 ps, clock skew 117.0 ps,
-       utilization 52.09%; ended at about 02:40.
+       utilization 52.09%; 01:35 to 02:34.
    * - top 8
      - PASS
      - 30 checks pass; setup +24.7 ps, hold +1.0 ps (fast corner; +5.3 ps
        typical, +10.6 ps slow), IR 0.95% (6.66 mV), power 154.38 mW,
        port-register skew 25.1 ps, clock skew 71.6 ps, utilization 50.71%.
+       Mean clock arrival at the 458 ``clk`` and 83 ``axi_clk`` port
+       registers 562.9 and 550.2 ps at the slow corner, 330.5 and 320.4 ps
+       at the fast corner.
 
 The records in ``runs/signoff.csv`` of bank 8 and revised bank 5 equal
 those of bank 7 and revised bank 4, so the file did not change for them;
@@ -275,9 +281,9 @@ cells and of M1 to M4 shapes.
 
 The Liberty arc check, which failed on all 48 samples of the second
 candidate, passes on all 48 samples of each revision's views: model and
-layout agree to the 0.01 ps printed on every sampled arc (for instance
-``free_slot[2]`` setup rise -4.39 ps hold rise 92.50 ps at the slow corner,
-model and layout alike).
+layout agree to the 0.01 ps printed on every sampled arc (for instance the
+revised bank's ``free_slot[2]`` at the slow corner, setup rise +4.39 ps and
+hold rise 92.50 ps, model and layout alike).
 
 7 Same Netlists
 ===============

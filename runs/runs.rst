@@ -29,7 +29,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - Cells
      - Cell area (um2)
      - Utilization
-   * - `first_placement`_
+   * - `First Placement of Both Levels (base)`_
      - ``rbm_bank``
      - base, 87.6 x 137.2 um
      - detailed placement
@@ -41,7 +41,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 16,572
      - 2,468.8
      - 50.80%
-   * - `first_placement`_
+   * - `First Placement of Both Levels (base)`_
      - ``rbm_bank``
      - revised, 87.6 x 125.0 um
      - detailed placement
@@ -53,7 +53,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 16,529
      - 2,464.5
      - 55.86%
-   * - `first_placement`_
+   * - `First Placement of Both Levels (base)`_
      - ``rbm_top``
      - base, 368.64 x 230.4 um
      - detailed placement
@@ -65,7 +65,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 39,710
      - 5,862.6
      - 66.94% (banks as macros)
-   * - `revised_trial`_
+   * - `Revised Outline Trial (floorplan only)`_
      - ``rbm_top``
      - revised, 368.64 x 195.84 um
      - power grid (no cells placed)
@@ -77,7 +77,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - \-
      - \-
      - \-
-   * - `decide_cut`_
+   * - `Decide-Stage Cut of the Top (base)`_
      - ``rbm_top``
      - base, 368.64 x 230.4 um
      - detailed placement
@@ -89,7 +89,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - \-
      - \-
      - \-
-   * - `first_pass`_ bank 1
+   * - `First Full Pass (base outline)`_ bank 1
      - ``rbm_bank``
      - base, 87.6 x 137.2 um
      - GDS, whole sign-off (FAIL)
@@ -101,7 +101,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 18,908
      - 2,794.5
      - 53.57%
-   * - `first_pass`_ bank 2
+   * - `First Full Pass (base outline)`_ bank 2
      - ``rbm_bank``
      - base, 87.6 x 137.2 um
      - GDS, whole sign-off (PASS)
@@ -113,7 +113,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 19,000
      - 2,803.2
      - 53.64%
-   * - `first_pass`_ top 1
+   * - `First Full Pass (base outline)`_ top 1
      - ``rbm_top``
      - base, 368.64 x 230.4 um
      - global route (stopped, overflow)
@@ -125,7 +125,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 48,645
      - 6,987.6
      - 68.27% (banks as macros)
-   * - `first_pass`_ top 2
+   * - `First Full Pass (base outline)`_ top 2
      - ``rbm_top``
      - base, 368.64 x 230.4 um
      - global route repair (stopped)
@@ -138,7 +138,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 7,009.5
      - 68.30% (banks as macros)
 
-   * - `freeze_outline`_ bank 3
+   * - `First Full Pass in the Outline at RTL Freeze`_ bank 3
      - ``rbm_bank``
      - base, 110.640 x 129.33 um
      - GDS, ``signoff`` whole
@@ -150,7 +150,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 18,968
      - 2,812.8
      - 45.03%
-   * - `freeze_outline`_ top A
+   * - `First Full Pass in the Outline at RTL Freeze`_ top A
      - ``rbm_top``
      - base, 460.80 x 288.00 um
      - global route (stopped)
@@ -162,7 +162,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 48,321
      - 7,084.2
      - 50.68% (banks as macros)
-   * - `freeze_outline`_ top B
+   * - `First Full Pass in the Outline at RTL Freeze`_ top B
      - ``rbm_top``
      - base, 460.80 x 288.00 um
      - global route
@@ -174,7 +174,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 47,805
      - 7,037.7
      - 50.64% (banks as macros)
-   * - `freeze_outline`_ top 3
+   * - `First Full Pass in the Outline at RTL Freeze`_ top 3
      - ``rbm_top``
      - base, 460.80 x 288.00 um
      - GDS, ``signoff`` whole
@@ -187,7 +187,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 7,024.8
      - 50.63% (banks as macros)
 
-   * - `second_pass`_ bank 4
+   * - `Second Full Pass`_ bank 4
      - ``rbm_bank``
      - base, 110.640 x 129.60 um
      - GDS, ``signoff`` whole (PASS)
@@ -199,7 +199,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 19,155
      - 2,831.0
      - 45.06%
-   * - `second_pass`_ top 4
+   * - `Second Full Pass`_ top 4
      - ``rbm_top``
      - base, 460.80 x 288.00 um
      - GDS, ``signoff`` whole
@@ -211,7 +211,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 49,412
      - 7,170.1
      - 50.83% (banks as macros)
-   * - `second_pass`_ top 4b
+   * - `Second Full Pass`_ top 4b
      - ``rbm_top``
      - base, 460.80 x 288.00 um
      - GDS from the ECO stage of top 4, ``signoff`` whole
@@ -223,7 +223,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 49,412
      - 7,170.1
      - 50.83% (banks as macros)
-   * - `second_pass`_ revised bank
+   * - `Second Full Pass`_ revised bank
      - ``rbm_bank``
      - revised, 110.640 x 110.16 um
      - detailed placement
@@ -236,7 +236,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 2,561.8
      - 50.84%
 
-   * - `closure`_ bank 5
+   * - `Closure`_ bank 5
      - ``rbm_bank``
      - base, 110.640 x 129.60 um
      - GDS, ``signoff`` whole
@@ -248,7 +248,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 18,498
      - 2,779.1
      - 44.69%
-   * - `closure`_ revised bank 1
+   * - `Closure`_ revised bank 1
      - ``rbm_bank``
      - revised, 110.640 x 110.16 um
      - GDS, ``signoff`` whole (clocks open)
@@ -260,7 +260,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 18,443
      - 2,760.4
      - 52.50%
-   * - `closure`_ top 5
+   * - `Closure`_ top 5
      - ``rbm_top``
      - base, 460.80 x 288.00 um
      - GDS, ``signoff`` whole, SIGNOFF PASS
@@ -272,7 +272,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 46,442
      - 6,950.5
      - 50.67% (banks as macros)
-   * - `closure`_ revised top 1
+   * - `Closure`_ revised top 1
      - ``rbm_top``
      - revised, 460.80 x 244.80 um
      - global route
@@ -284,7 +284,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 46,692
      - 7,001.5
      - 52.03% (banks as macros)
-   * - `revised`_ revised bank 2
+   * - `Revised Outline`_ revised bank 2
      - ``rbm_bank``
      - revised, 110.640 x 110.16 um
      - GDS, ``signoff`` whole, SIGNOFF PASS
@@ -296,7 +296,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 18,410
      - 2,758.6
      - 52.49%
-   * - `revised`_ revised top 2
+   * - `Revised Outline`_ revised top 2
      - ``rbm_top``
      - revised, 460.80 x 244.80 um
      - GDS, ``signoff`` whole, SIGNOFF OPEN (electrical)
@@ -308,7 +308,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 46,610
      - 7,000.3
      - 52.02% (banks as macros)
-   * - `candidate`_ bank 6
+   * - `Release Candidate Build`_ bank 6
      - ``rbm_bank``
      - base, 110.640 x 129.60 um
      - GDS, ``signoff`` whole, SIGNOFF OPEN (electrical)
@@ -320,7 +320,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 18,580
      - 2,783.9
      - 44.73%
-   * - `candidate`_ revised bank 3
+   * - `Release Candidate Build`_ revised bank 3
      - ``rbm_bank``
      - revised, 110.640 x 110.16 um
      - GDS, ``signoff`` whole, SIGNOFF PASS
@@ -332,7 +332,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 18,488
      - 2,762.6
      - 52.52%
-   * - `candidate`_ top 6
+   * - `Release Candidate Build`_ top 6
      - ``rbm_top``
      - base, 460.80 x 288.00 um
      - GDS, ``signoff`` whole, SIGNOFF FAIL (electrical, levels)
@@ -344,7 +344,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 46,631
      - 6,988.3
      - 50.69% (banks as macros)
-   * - `candidate`_ revised top 3
+   * - `Release Candidate Build`_ revised top 3
      - ``rbm_top``
      - revised, 460.80 x 244.80 um
      - GDS, ``signoff`` whole, SIGNOFF FAIL (slack)
@@ -356,7 +356,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 46,684
      - 7,035.8
      - 52.06% (banks as macros)
-   * - `candidate2`_ bank 7
+   * - `Second Release Candidate`_ bank 7
      - ``rbm_bank``
      - base, 110.640 x 129.60 um
      - GDS, ``signoff`` whole, SIGNOFF PASS
@@ -368,7 +368,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 18,624
      - 2,767.4
      - 44.61%
-   * - `candidate2`_ revised bank 4
+   * - `Second Release Candidate`_ revised bank 4
      - ``rbm_bank``
      - revised, 110.640 x 110.16 um
      - GDS, ``signoff`` whole, SIGNOFF PASS
@@ -380,7 +380,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 18,563
      - 2,746.6
      - 52.39%
-   * - `candidate2`_ revised top 4
+   * - `Second Release Candidate`_ revised top 4
      - ``rbm_top``
      - revised, 460.80 x 244.80 um
      - GDS (final stage; sign-off run in the record)
@@ -392,7 +392,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 50,261
      - 7,229.7
      - 52.23% (banks as macros)
-   * - `candidate2`_ top 7
+   * - `Second Release Candidate`_ top 7
      - ``rbm_top``
      - base, 460.80 x 288.00 um
      - GDS (final stage; sign-off run not ended)
@@ -405,7 +405,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 7,155.8
      - 50.82% (banks as macros)
 
-   * - `candidate3`_ bank 8
+   * - `Third Release Candidate`_ bank 8
      - ``rbm_bank``
      - base, 110.640 x 129.60 um
      - GDS, ``signoff`` whole, SIGNOFF PASS
@@ -417,7 +417,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 18,624
      - 2,767.4
      - 44.61%
-   * - `candidate3`_ revised bank 5
+   * - `Third Release Candidate`_ revised bank 5
      - ``rbm_bank``
      - revised, 110.640 x 110.16 um
      - GDS, ``signoff`` whole, SIGNOFF PASS
@@ -429,7 +429,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 18,563
      - 2,746.6
      - 52.39%
-   * - `candidate3`_ revised top 5
+   * - `Third Release Candidate`_ revised top 5
      - ``rbm_top``
      - revised, 460.80 x 244.80 um
      - GDS, ``signoff`` whole, SIGNOFF PASS
@@ -441,7 +441,7 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 47,783
      - 7,079.6
      - 52.09% (banks as macros)
-   * - `candidate3`_ top 8
+   * - `Third Release Candidate`_ top 8
      - ``rbm_top``
      - base, 460.80 x 288.00 um
      - GDS, ``signoff`` whole, SIGNOFF PASS
@@ -454,14 +454,14 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 7,007.7
      - 50.71% (banks as macros)
 
-.. _first_placement: first_placement.rst
-.. _revised_trial: revised_trial.rst
-.. _first_pass: first_pass.rst
-.. _decide_cut: decide_cut.rst
-.. _freeze_outline: freeze_outline.rst
-.. _second_pass: second_pass.rst
-.. _closure: closure.rst
-.. _revised: revised.rst
-.. _candidate: candidate.rst
-.. _candidate2: candidate2.rst
-.. _candidate3: candidate3.rst
+.. _First Placement of Both Levels (base): first_placement.rst
+.. _Revised Outline Trial (floorplan only): revised_trial.rst
+.. _First Full Pass (base outline): first_pass.rst
+.. _Decide-Stage Cut of the Top (base): decide_cut.rst
+.. _First Full Pass in the Outline at RTL Freeze: freeze_outline.rst
+.. _Second Full Pass: second_pass.rst
+.. _Closure: closure.rst
+.. _Revised Outline: revised.rst
+.. _Release Candidate Build: candidate.rst
+.. _Second Release Candidate: candidate2.rst
+.. _Third Release Candidate: candidate3.rst

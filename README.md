@@ -19,16 +19,17 @@ the keep-out and the four retry-table SRAMs east of it.
 ## Status
 
 Release 1.0 has not been made. The RTL is frozen at commit `0be946b`
-(specification, section 12.7).
+(Ceyhan-RBM Specification, section 12.7).
 
-The latest complete build is the third release candidate of
-`runs/candidate3.rst`: `make signoff HANDOFF_UPDATE=1` from an empty build
+The latest complete build is the third release candidate (run record
+Third Release Candidate): `make signoff HANDOFF_UPDATE=1` from an empty build
 folder, threads pinned (banks 8 and 6, tops 7), started at 21:27 UTC in a
 clean checkout of `2ac5221` and continued at 22:31 in one of `c3a739b` on
-the same folder, which kept every bank stage and rebuilt the views and both
-tops (the commits differ in `flow/tcl/views.tcl` alone). Stopped once more
-seven minutes into top 8's sign-off run, its remaining steps ran from 02:54
-UTC by the same targets, with no stage run again. Its levels are bank 8,
+the same folder, which ran the bank's synthesis again to the same netlist,
+kept every later bank stage and rebuilt the views and both tops (the commits
+differ in `flow/tcl/views.tcl` alone). Stopped once more two minutes into
+top 8's sign-off run, its remaining steps ran from 02:54 UTC by the same
+targets, with no stage run again. Its levels are bank 8,
 top 8, revised bank 5 and revised top 5, and every one is SIGNOFF PASS:
 
 - Bank 8 (base outline): 29 checks (setup +78.9 ps, hold +3.9 ps, IR
@@ -45,9 +46,14 @@ top 8, revised bank 5 and revised top 5, and every one is SIGNOFF PASS:
   both modes at both corners, scan shift, reset simulation, LEF pins and
   Liberty arcs among them), and so does the revised outline's exit check.
 
-The build was not run in one piece, and its stage times on the base stream
-add up to about 6 hours and 2 minutes, so it does not show that one
-`make signoff` ends within six hours. A new build of `0d2de54`, which
+Top 8's hold, +1.0 ps at the fast corner from the input port
+`req1_header[50]`, is the thinnest margin of the build. It was +14.9 ps at
+global route and +2.4 ps in the final stage.
+
+The build was not run in one piece. On the base stream its stage times
+and revised top 5's sign-off run add up to about six hours (360 minutes),
+so one `make signoff` of that flow would end at the six-hour limit with
+nothing to spare. A new build of `0d2de54`, which
 gives the base top 8 threads and the revised top 6 (top 8's route ran
 alone for an hour with six cores idle), started at 03:08 UTC on
 25 December.
@@ -88,7 +94,7 @@ checks, as named.
 | Layers | M1-M6 bank, M1-M7 top | pass `signoff` routing at all four levels | `signoff` |
 | Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear of cells and of M1-M4 shapes on top 8 and revised top 5 | own keep-out check, exit check |
 | Scan chains | <= 1,000 flops (top), axi_clk alone | scan shift passes through all chains of both levels of both revisions | own scan-shift check, third candidate |
-| Mutants caught, bank / top | 85% of 30, 70% of 20 | bank 100%, top 96.7% (`signoff` mutants; the one survivor has a pending row) | all four levels |
+| Mutants caught, each level | 85% of 30 drawn, 70% of 20 control | bank 100% and 100%; top 96.7% (29 of 30) and 100% (the survivor has a pending row) | `signoff` mutants, all four levels |
 | Coverage, bank / top | 90% lines and branches | bank 100% lines and branches, top 99.6% lines and 99.0% branches (`signoff` coverage) | all four levels |
 | Revised pins and keep-out | N, E, W pins unchanged | 500 pins unchanged in chip coordinates, keep-out clear (exit check passes) | top 8, revised top 5 |
 
@@ -117,12 +123,10 @@ Open, each listed in `signoff/pending` where a check reports it:
 - Release 1.0: every level SIGNOFF PASS in one `make signoff` from a clean
   checkout within six hours, then the release bars on that build. The
   third candidate passes every level but was not run in one piece, and its
-  stage times add up to about 6 hours and 2 minutes on the base stream.
-- Top 8's hold at sign-off is +1.0 ps (fast corner, input port
-  `req1_header[50]`), against +14.9 ps at global route.
+  stage times add up to about six hours on the base stream.
 - The ECO stage still repairs by cell flavour swaps only. Its path that adds
   cells routes a bank to no marker but moves one untouched wire, which the
-  stage rejects (`runs/eco_stage.rst`, section 6).
+  stage rejects (run record ECO Stage on the Routed Top, section 6).
 - Top mutant 6 survives, with the written argument in `signoff/pending`.
 
 ## Use
