@@ -141,11 +141,18 @@ proc own_flat_design {check mode corner clocks} {
       lappend unannotated $name
       continue
     }
+    # A driver pin with no net (a tree's dummy load) drives nothing. A name
+    # that is neither a pin nor a net counts as a miss.
     set pins [get_pins -quiet $name]
     set net [expr {[llength $pins] ? [get_nets -quiet -of_objects $pins] : [get_nets -quiet $name]}]
+    if {$net eq "NULL"} continue
+    if {$net eq ""} {
+      lappend unannotated $name
+      continue
+    }
     set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
-    if {$net ne "" && $loads > 0} {
+    if {$loads > 0} {
       lappend unannotated $name
     }
   }
