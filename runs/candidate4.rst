@@ -121,3 +121,26 @@ north and south M5 pins and needs another whole build.
      - PASS
      - 29 checks pass, every recorded figure equal to revised bank 5's
        (04:16 to 04:43).
+   * - revised top 6
+     - PASS
+     - 30 checks pass, every recorded figure equal to revised top 5's:
+       setup +24.0 ps, hold +10.0 ps, IR 1.09% (7.62 mV), 154.73 mW, wire
+       length 521,437 um (07:20 to 08:13).
+   * - top 9
+     - not ended
+     - started at 07:50 beside the own checks of the base outline; it and
+       the exit check were still running when this record was written.
+
+The own checks of the revised outline ran beside revised top 6's sign-off
+run: 243 results, every one a pass (flat timing func slow setup +24.0 ps,
+fast hold +9.8 ps).
+
+6 Open
+======
+
+Top 9's sign-off run, the base outline's own checks and the exit check
+remain. The base stream reached top 9's views at 07:50, 4 hours 42
+minutes after the start (stage times: bank 65 minutes with the contended
+first hour, top 216 minutes). With a sign-off run of about an hour it
+would end near 5 hours 45 minutes. The build was stopped before it ended,
+so it does not yet show that one ``make signoff`` ends within six hours.

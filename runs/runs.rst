@@ -454,6 +454,55 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 7,007.7
      - 50.71% (banks as macros)
 
+   * - `Fourth Release Candidate`_ bank 9
+     - ``rbm_bank``
+     - base, 110.640 x 129.60 um
+     - GDS, ``signoff`` whole, SIGNOFF PASS
+     - +78.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 18,624
+     - 2,767.4
+     - 44.61%
+   * - `Fourth Release Candidate`_ revised bank 6
+     - ``rbm_bank``
+     - revised, 110.640 x 110.16 um
+     - GDS, ``signoff`` whole, SIGNOFF PASS
+     - +129.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 18,563
+     - 2,746.6
+     - 52.39%
+   * - `Fourth Release Candidate`_ revised top 6
+     - ``rbm_top``
+     - revised, 460.80 x 244.80 um
+     - GDS, ``signoff`` whole, SIGNOFF PASS
+     - +24.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 47,783
+     - 7,079.6
+     - 52.09% (banks as macros)
+   * - `Fourth Release Candidate`_ top 9
+     - ``rbm_top``
+     - base, 460.80 x 288.00 um
+     - GDS (final stage; sign-off run not ended)
+     - +24.7
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 47,537
+     - 7,007.7
+     - 50.71% (banks as macros)
+
 .. _First Placement of Both Levels (base): first_placement.rst
 .. _Revised Outline Trial (floorplan only): revised_trial.rst
 .. _First Full Pass (base outline): first_pass.rst
@@ -465,3 +514,4 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
 .. _Release Candidate Build: candidate.rst
 .. _Second Release Candidate: candidate2.rst
 .. _Third Release Candidate: candidate3.rst
+.. _Fourth Release Candidate: candidate4.rst

@@ -53,10 +53,30 @@ global route and +2.4 ps in the final stage.
 The build was not run in one piece. On the base stream its stage times
 and revised top 5's sign-off run add up to about six hours (360 minutes),
 so one `make signoff` of that flow would end at the six-hour limit with
-nothing to spare. A new build of `0d2de54`, which
-gives the base top 8 threads and the revised top 6 (top 8's route ran
-alone for an hour with six cores idle), started at 03:08 UTC on
-25 December.
+nothing to spare.
+
+The fourth release candidate (run record Fourth Release Candidate) is
+`make signoff HANDOFF_UPDATE=1` of `0d2de54` from an empty build folder in
+a clean checkout, started at 03:08 UTC on 25 December, with the base top at
+8 threads and the revised top at 6. Its levels are bank 9, top 9, revised
+bank 6 and revised top 6. At the commit that records it:
+
+- Bank 9 and revised bank 6: SIGNOFF PASS with every recorded figure equal
+  to bank 8's and revised bank 5's.
+- Revised top 6: routed with no marker in 125 minutes; final stage setup
+  +24.0 ps, hold +10.0 ps, as revised top 5. SIGNOFF PASS, 30 checks,
+  every recorded figure equal to revised top 5's (setup +24.0 ps, hold
+  +10.0 ps, IR 1.09%, 154.73 mW); all 243 own check results of the
+  revised outline pass.
+- Top 9: routed with no marker in 161 minutes against top 8's 192; ECO and
+  final stages read setup +24.7 ps and hold +2.4 ps, as top 8. Its sign-off
+  run, the own checks of the base outline and the exit check were still
+  running when this was written.
+
+The base top's lasting route markers were found at the west edge, where
+the supply grid's stacked vias under the first M5 strap pair stand within
+half a micron of the west pins, and at the mouth of the channel between
+`u_bank2` and `u_bank3` (run record Fourth Release Candidate, section 4).
 
 Two flow changes separate the third release candidate from the second:
 
@@ -123,7 +143,11 @@ Open, each listed in `signoff/pending` where a check reports it:
 - Release 1.0: every level SIGNOFF PASS in one `make signoff` from a clean
   checkout within six hours, then the release bars on that build. The
   third candidate passes every level but was not run in one piece, and its
-  stage times add up to about six hours on the base stream.
+  stage times add up to about six hours on the base stream. The fourth
+  candidate had not ended when this was written (above).
+- The west-edge via stacks that hold the base top's route for about 43
+  minutes with one core busy: a grid change would clear them, but it moves
+  the north and south M5 pins and needs another whole build.
 - The ECO stage still repairs by cell flavour swaps only. Its path that adds
   cells routes a bank to no marker but moves one untouched wire, which the
   stage rejects (run record ECO Stage on the Routed Top, section 6).
