@@ -493,10 +493,10 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
    * - `Fourth Release Candidate`_ top 9
      - ``rbm_top``
      - base, 460.80 x 288.00 um
-     - GDS (final stage; sign-off run not ended)
+     - GDS, ``signoff`` whole, SIGNOFF PASS
      - +24.7
      - 0
-     - +2.4
+     - +1.0
      - 0
      - 0
      - 47,537

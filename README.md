@@ -69,9 +69,11 @@ bank 6 and revised top 6. At the commit that records it:
   +10.0 ps, IR 1.09%, 154.73 mW); all 243 own check results of the
   revised outline pass.
 - Top 9: routed with no marker in 161 minutes against top 8's 192; ECO and
-  final stages read setup +24.7 ps and hold +2.4 ps, as top 8. Its sign-off
-  run, the own checks of the base outline and the exit check were still
-  running when this was written.
+  final stages read setup +24.7 ps and hold +2.4 ps, as top 8. SIGNOFF
+  PASS, 30 checks, every recorded figure equal to top 8's (setup +24.7 ps,
+  hold +1.0 ps, IR 0.95%, 154.38 mW), at 08:40, 5 hours 32 minutes after
+  the start. The base outline's own checks and the exit check were still
+  running at the stop.
 
 The base top's lasting route markers were found at the west edge, where
 the supply grid's stacked vias under the first M5 strap pair stand within
@@ -144,7 +146,8 @@ Open, each listed in `signoff/pending` where a check reports it:
   checkout within six hours, then the release bars on that build. The
   third candidate passes every level but was not run in one piece, and its
   stage times add up to about six hours on the base stream. The fourth
-  candidate had not ended when this was written (above).
+  candidate passes every level, but its base own checks and exit check
+  had not ended at the stop, and the release bars have not been run.
 - The west-edge via stacks that hold the base top's route for about 43
   minutes with one core busy: a grid change would clear them, but it moves
   the north and south M5 pins and needs another whole build.
