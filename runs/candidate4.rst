@@ -132,17 +132,25 @@ north and south M5 pins and needs another whole build.
        +24.7 ps, hold +1.0 ps, IR 0.95% (6.66 mV), 154.38 mW, wire length
        500,406 um (07:50 to 08:40).
 
-The own checks of the revised outline ran beside revised top 6's sign-off
-run: 243 results, every one a pass (flat timing func slow setup +24.0 ps,
-fast hold +9.8 ps).
+The own checks of each revision ran beside its top's sign-off run, at
+the own checks of ``0d2de54``: 243 results each, every one a pass. Revised
+outline: flat timing func slow setup +24.0 ps, fast hold +9.8 ps (07:19 to
+07:46). Base outline: flat timing func slow setup +24.7 ps, fast hold
++3.9 ps (07:50 to 08:15).
 
-6 Open
-======
+6 Exit Check and Run Time
+=========================
 
-Every level of this build is SIGNOFF PASS, and ``runs/signoff.csv`` did
-not change. Top 9's sign-off run ended at 08:40, 5 hours 32 minutes after
-the start (bank stages 65 minutes with the contended first hour, top
-stages 216 minutes to its views, sign-off run 50 minutes). The base
-outline's own checks and the exit check were still running at the stop,
-so the build has not ended in one piece, and the release bars have not
-been run on it.
+The revised outline's exit check, the last step of ``make signoff``, had
+started at 08:40 and was ended by the stop at 08:41. ``make exit-revised``
+ran it again on the same folder from 08:54 to 08:56 (2 minutes): 500 west,
+east and north pins keep their chip coordinates, edge, layer and size, and
+the keep-out of revised top 6 holds no instance and no M1 to M4 shape;
+``EXIT_REVISED PASS``.
+
+So every step of ``make signoff`` passed on this build. Its steps took
+5 hours 34 minutes in all (5 hours 32 minutes to the end of top 9's
+sign-off run, then the 2-minute exit check), in two pieces with the stop
+between them: bank stages 65 minutes with the contended first hour, top
+stages 216 minutes to its views, sign-off run 50 minutes, exit check 2.
+The release bars follow on this build (run record Release 1.0).
