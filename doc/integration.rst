@@ -232,10 +232,10 @@ paths alone has been reported, so the margin that a given skew would leave is
 not known. Inside the block the ``axi_clk`` tree is balanced to ``clk`` at the
 crossing registers. In top 4 it took seven root stages to meet the ``clk``
 registers, which stand at about 648 ps of insertion delay (run record Second
-Full Pass, section 4.1). In top 8's sign-off run the mean clock arrival at
-the port registers is 562.9 ps for ``clk`` (458 registers) and 550.2 ps for
-``axi_clk`` (83) at the slow corner, and 330.5 and 320.4 ps at the fast
-corner (run record Third Release Candidate, section 5).
+Full Pass, section 4.1). In top 9's sign-off run under the release bars the
+mean clock arrival at the port registers is 562.9 ps for ``clk`` (458
+registers) and 550.2 ps for ``axi_clk`` (83) at the slow corner, and 330.5
+and 320.4 ps at the fast corner (run record Release 1.0, section 2).
 
 In ``shift`` mode the constraints generate ``axi_clk`` from ``clk`` by division
 by one, so the chip must drive both pins with the same 100 MHz (10 ns) clock,
@@ -406,10 +406,10 @@ simulation through all 16 chains on the netlists of top 4 and bank 4 passed.
 The later flow stitches the chains again leaf by leaf after the clock tree
 is built and keeps their ports, flip-flops and lengths. Its rerun on top 4
 shifted all 16 chains at gate level (run record Closure, section 2.4). On
-the final netlists of both revisions of the third release candidate, the
-shift simulation passes through all 16 chains of the top and both chains of
-the bank, each bank chain 1,518 flip-flops long (run record Third Release
-Candidate, section 6).
+the final netlists of both revisions of the release build, the shift
+simulation passes through all 16 chains of the top and both chains of the
+bank, each bank chain 1,518 flip-flops long (run record Release 1.0,
+section 3).
 
 In ``func`` mode ``scan_en`` must be held at 0, and the scan flip-flops then
 load their functional inputs, so the scan ports carry no data. The ASAP7 scan
@@ -458,11 +458,11 @@ dropped 0.95% on ``VDD`` (6.66 mV at ``u_bank2``) and read 154.3 mW (run
 record Closure, section 4.2). In the revised outline, revised bank 2's run
 read 30.10 mW, and revised top 2 dropped 1.09% on ``VDD`` and 1.08% on
 ``VSS`` (7.62 mV at ``u_bank2``) and read 154.5 mW (run record Revised
-Outline, section 3.5). In the third release candidate, whose views are the
-committed ones, bank 8 dropped 0.37% (2.60 mV) and read 30.08 mW, revised
-bank 5 0.33% (2.31 mV) and 30.10 mW, top 8 0.95% (6.66 mV) and 154.38 mW,
-and revised top 5 1.09% (7.62 mV) and 154.73 mW (run record Third Release
-Candidate, section 5).
+Outline, section 3.5). In the release build, whose views are the committed
+ones, bank 9 dropped 0.37% (2.60 mV) and read 30.08 mW, revised bank 6
+0.33% (2.31 mV) and 30.10 mW, top 9 0.95% (6.66 mV) and 154.38 mW, and
+revised top 6 1.09% (7.62 mV) and 154.73 mW (run record Release 1.0,
+section 2).
 
 9 Keep-Out
 ==========
@@ -477,8 +477,8 @@ lies in the top band, below ``u_bank1``, and no bank pin stands above it.
 Inside the box the block has no rows, a placement blockage and routing
 obstructions on M1 to M4. Supply straps and signal routes on M5 to M7 pass
 over it. The project's keep-out check found the box clear of cells and of
-M1 to M4 shapes on the routed tops of both revisions of the third release
-candidate. The top's abstract obstructs every layer from M1 to M7 over the
+M1 to M4 shapes on the routed tops of both revisions of the release build.
+The top's abstract obstructs every layer from M1 to M7 over the
 whole die, the box included, so the chip routes nothing across the block
 below M8 and the box needs no entry of its own in the abstract.
 
@@ -520,8 +520,8 @@ edge and layer, and the keep-out box unchanged (run record Second Full Pass,
 section 5). On the routed tops (top 5 and revised top 2) the exit check
 passes: the 500 pins keep their chip coordinates, edge, layer and size, and
 the revised keep-out holds no cell and no M1 to M4 shape (run record Revised
-Outline, section 3.5). It passes again on top 8 and revised top 5 (run
-record Third Release Candidate, section 6).
+Outline, section 3.5). It passes again on top 9 and revised top 6, the
+tops of the release (run record Release 1.0, section 3).
 
 11 Views
 ========
@@ -592,8 +592,8 @@ The views have the following limits.
   the SDC's 10 fF output load stayed in every clock-to-output arc (27 to
   31 ps at the slow corner, 13 to 18 ps at the fast corner on the bank), an
   error that the views of the second release candidate carried. The
-  committed views of both levels of both revisions now come from the third
-  release candidate, which reads the SPEF after the SDC.
+  committed views of both levels of both revisions come from the release
+  build, which reads the SPEF after the SDC.
 * The SRAM Liberty is typical-only and is used at all three corners with a
   10% derate. Timing and power figures across an SRAM, and the slow and fast
   models of both levels, are therefore estimates.
@@ -602,17 +602,14 @@ The views have the following limits.
 12 Known Misses
 ===============
 
-The third release candidate (run record Third Release Candidate) signed
-off every level of both revisions on the current flow: bank 8, top 8,
-revised bank 5 and revised top 5 are SIGNOFF PASS, the own checks of both
-revisions pass, and the revised outline's exit check passes. The views
-under ``handoff/`` come from that build. Release 1.0 has not been made,
-since that build was not run in one piece and its stage times add up to
-about six hours, with nothing to spare. The misses and thin margins below
-are those of the project's status; the sign-off pending list holds the one
-that a check reports (top mutant 6). The list will be updated at release.
+Release 1.0 (run record Release 1.0) signs off every level of both
+revisions: bank 9, top 9, revised bank 6 and revised top 6 are SIGNOFF PASS
+under the release bars, the own checks of both revisions pass, and the
+revised outline's exit check passes. The views under ``handoff/`` come from
+that build. The misses and thin margins below are those of the release;
+the sign-off pending list holds the one that a check reports (top mutant 6).
 
-* Top 8's hold is +1.0 ps in its sign-off run at the fast corner (+5.3 ps
+* Top 9's hold is +1.0 ps in its sign-off run at the fast corner (+5.3 ps
   typical, +10.6 ps slow), against +14.9 ps at global route. Its worst hold
   path runs from the input port ``req1_header[50]`` to its first register,
   so on the base outline the port budgets' hold side of the request inputs
@@ -620,7 +617,7 @@ that a check reports (top mutant 6). The list will be updated at release.
   arrive earlier than the budget says.
 * The revised bank buffers the clock pin of its far SRAM (``u_desc2``) on a
   branch of its own, which the base bank does not; the base bank's port
-  registers are within 12.6 ps without it (bank 8's sign-off run). The two revisions' bank trees
+  registers are within 12.6 ps without it (bank 9's sign-off run). The two revisions' bank trees
   therefore differ by that one buffer.
 * Top mutant 6 (bit 2 of lane 0's ``update_retried_class`` flip-flop stuck
   at 0) survives all testbench runs, and no proof has decided whether the

@@ -502,6 +502,54 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 47,537
      - 7,007.7
      - 50.71% (banks as macros)
+   * - `Release 1.0`_ bank 9
+     - ``rbm_bank``
+     - base, 110.640 x 129.60 um
+     - ``signoff`` whole with the release bars, SIGNOFF PASS
+     - +78.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 18,624
+     - 2,767.4
+     - 44.61%
+   * - `Release 1.0`_ revised bank 6
+     - ``rbm_bank``
+     - revised, 110.640 x 110.16 um
+     - ``signoff`` whole with the release bars, SIGNOFF PASS
+     - +129.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 18,563
+     - 2,746.6
+     - 52.39%
+   * - `Release 1.0`_ revised top 6
+     - ``rbm_top``
+     - revised, 460.80 x 244.80 um
+     - ``signoff`` whole with the release bars, SIGNOFF PASS
+     - +24.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 47,783
+     - 7,079.6
+     - 52.09% (banks as macros)
+   * - `Release 1.0`_ top 9
+     - ``rbm_top``
+     - base, 460.80 x 288.00 um
+     - ``signoff`` whole with the release bars, SIGNOFF PASS
+     - +24.7
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 47,537
+     - 7,007.7
+     - 50.71% (banks as macros)
 
 .. _First Placement of Both Levels (base): first_placement.rst
 .. _Revised Outline Trial (floorplan only): revised_trial.rst
@@ -515,3 +563,4 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
 .. _Second Release Candidate: candidate2.rst
 .. _Third Release Candidate: candidate3.rst
 .. _Fourth Release Candidate: candidate4.rst
+.. _Release 1.0: release1.rst

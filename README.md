@@ -12,117 +12,87 @@ the divided `axi_clk` holds watermarks, quotas and counters.
 
 ![Top level routed, base outline](runs/img/top8_final.png)
 
-The picture shows the routed top of the base outline (top 8, 460.80 x 288.00 um):
+The picture shows the routed top of the base outline (460.80 x 288.00 um):
 the four banks along the north edge, the top logic in the band below them,
-the keep-out and the four retry-table SRAMs east of it.
+the keep-out and the four retry-table SRAMs east of it. It was drawn from top
+8, and the picture that the flow draws of top 9, the release's, is the same
+file byte for byte.
 
 ## Status
 
-Release 1.0 has not been made. The RTL is frozen at commit `0be946b`
-(Ceyhan-RBM Specification, section 12.7).
+Release 1.0 is commit `f0f5a2d` (tag `v1.0`). The RTL is frozen at commit
+`0be946b` (Ceyhan-RBM Specification, section 12.7). Every figure below comes
+from the release build (run record Release 1.0) unless a run is named.
 
-The latest complete build is the third release candidate (run record
-Third Release Candidate): `make signoff HANDOFF_UPDATE=1` from an empty build
-folder, threads pinned (banks 8 and 6, tops 7), started at 21:27 UTC in a
-clean checkout of `2ac5221` and continued at 22:31 in one of `c3a739b` on
-the same folder, which ran the bank's synthesis again to the same netlist,
-kept every later bank stage and rebuilt the views and both tops (the commits
-differ in `flow/tcl/views.tcl` alone). Stopped once more two minutes into
-top 8's sign-off run, its remaining steps ran from 02:54 UTC by the same
-targets, with no stage run again. Its levels are bank 8,
-top 8, revised bank 5 and revised top 5, and every one is SIGNOFF PASS:
+The release build is `make signoff HANDOFF_UPDATE=1` of `0d2de54` in a clean
+checkout with an empty build folder, threads pinned (banks 8 and 6, base top
+8, revised top 6), started at 03:08 UTC on 25 December (run record Fourth
+Release Candidate). Its levels are bank 9, top 9, revised bank 6 and revised
+top 6. Every level was SIGNOFF PASS in that run, the own checks of both
+revisions passed, and the revised outline's exit check passed. Its steps
+took 5 hours 34 minutes, in two pieces: a stop ended the 2-minute exit check
+at 08:41, and it ran again on the same folder at 08:54.
 
-- Bank 8 (base outline): 29 checks (setup +78.9 ps, hold +3.9 ps, IR
-  0.37%, utilization 44.61% against 45%), the same figures as bank 7: the
-  layout repeats at the pinned thread count.
-- Revised bank 5: 29 checks (setup +129.6 ps, hold +9.8 ps, IR 0.33%,
-  utilization 52.39% against 53%), the same as revised bank 4.
-- Top 8 (base outline): routed with no marker in 192 minutes; 30 checks
-  (setup +24.7 ps, hold +1.0 ps at the fast corner, IR 0.95%, power
+The release bars then ran on that build by `make signoff RELEASE=1` at
+`f0f5a2d` in the same checkout and folder. The two commits differ in
+documents, records, hand-off manifests and the own checks only, so none of
+the 164 stage commands ran again. Every level is SIGNOFF PASS under
+`signoff run --release`, its `record` check equal figure for figure to
+`runs/signoff.csv`, and the own checks (243 results for each revision) and
+the exit check pass again at `f0f5a2d`:
+
+- Bank 9 (base outline): 30 checks (setup +78.9 ps, hold +3.9 ps, IR
+  0.37%, utilization 44.61% against 45%).
+- Revised bank 6: 30 checks (setup +129.6 ps, hold +9.8 ps, IR 0.33%,
+  utilization 52.39% against 53%).
+- Top 9 (base outline): routed with no marker in 161 minutes; 31
+  checks (setup +24.7 ps, hold +1.0 ps at the fast corner, IR 0.95%, power
   154.38 mW, 47,537 cells).
-- Revised top 5: routed with no marker in 124 minutes; 30 checks (setup
+- Revised top 6: routed with no marker in 125 minutes; 31 checks (setup
   +24.0 ps, hold +10.0 ps, IR 1.09%, power 154.73 mW, 47,783 cells).
-- The own checks of both revisions pass (243 results each; flat timing in
-  both modes at both corners, scan shift, reset simulation, LEF pins and
-  Liberty arcs among them), and so does the revised outline's exit check.
 
-Top 8's hold, +1.0 ps at the fast corner from the input port
-`req1_header[50]`, is the thinnest margin of the build. It was +14.9 ps at
-global route and +2.4 ps in the final stage.
-
-The build was not run in one piece. On the base stream its stage times
-and revised top 5's sign-off run add up to about six hours (360 minutes),
-so one `make signoff` of that flow would end at the six-hour limit with
-nothing to spare.
-
-The fourth release candidate (run record Fourth Release Candidate) is
-`make signoff HANDOFF_UPDATE=1` of `0d2de54` from an empty build folder in
-a clean checkout, started at 03:08 UTC on 25 December, with the base top at
-8 threads and the revised top at 6. Its levels are bank 9, top 9, revised
-bank 6 and revised top 6. At the commit that records it:
-
-- Bank 9 and revised bank 6: SIGNOFF PASS with every recorded figure equal
-  to bank 8's and revised bank 5's.
-- Revised top 6: routed with no marker in 125 minutes; final stage setup
-  +24.0 ps, hold +10.0 ps, as revised top 5. SIGNOFF PASS, 30 checks,
-  every recorded figure equal to revised top 5's (setup +24.0 ps, hold
-  +10.0 ps, IR 1.09%, 154.73 mW); all 243 own check results of the
-  revised outline pass.
-- Top 9: routed with no marker in 161 minutes against top 8's 192; ECO and
-  final stages read setup +24.7 ps and hold +2.4 ps, as top 8. SIGNOFF
-  PASS, 30 checks, every recorded figure equal to top 8's (setup +24.7 ps,
-  hold +1.0 ps, IR 0.95%, 154.38 mW), at 08:40, 5 hours 32 minutes after
-  the start. The base outline's own checks and the exit check were still
-  running at the stop.
+Top 9's hold, +1.0 ps at the fast corner from the input port
+`req1_header[50]`, is the thinnest margin of the release. It was +14.9 ps at
+global route and +2.4 ps in the final stage. The banks and tops repeat the
+third release candidate's figures exactly (run record Third Release
+Candidate), since the flow repeats at pinned thread counts.
 
 The base top's lasting route markers were found at the west edge, where
 the supply grid's stacked vias under the first M5 strap pair stand within
 half a micron of the west pins, and at the mouth of the channel between
 `u_bank2` and `u_bank3` (run record Fourth Release Candidate, section 4).
-
-Two flow changes separate the third release candidate from the second:
-
-- The top repairs its scan links to 15 ps of hold and its functional paths
-  to 20 ps. Top 7 had repaired everything to 20 ps and took 3,370
-  scan-link hold buffers at the clock tree; top 8 took 604 and revised
-  top 5 690, for about 47,000 cells in place of 50,000.
-- The routed levels' timing views read the SPEF after the SDC. With the
-  SPEF read first, the SDC's 10 fF output load stayed in every
-  clock-to-output arc of the views: bank 7's were 27 to 31 ps high at the
-  slow corner and 13 to 18 ps at the fast corner. This was the cause of the
-  Liberty arc check's failures on the second candidate; on the third it
-  passes. The tops of the third candidate are closed on the corrected bank
-  views.
+They hold the base top's detailed route for about 43 minutes with one core
+busy.
 
 The table compares each target of the specification with the figures of
-the third release candidate, from the whole `signoff` runs and the own
-checks, as named.
+the release build, from the whole `signoff` runs and the own checks, as
+named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +78.9 ps (base), +129.6 ps (revised), `signoff` | bank 8, revised bank 5 |
-| Hold, fast corner, bank | >= 0 | +3.9 ps (base), +9.8 ps (revised), `signoff` | bank 8, revised bank 5 |
-| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +24.7 ps (base), +24.0 ps (revised), `signoff`; flat timing +24.7 ps and +24.0 ps | top 8, revised top 5 |
-| Hold, fast corner, top | >= 0 | +1.0 ps (base), +10.0 ps (revised), `signoff`; flat timing +3.9 ps and +9.8 ps | top 8, revised top 5 |
-| Slew, both levels | Liberty limits | none over (`signoff` electrical at all four levels; ECO stage worst 96.8% and 97.5% at the tops) | bank 8, top 8, revised bank 5, revised top 5 |
+| Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +78.9 ps (base), +129.6 ps (revised), `signoff` | bank 9, revised bank 6 |
+| Hold, fast corner, bank | >= 0 | +3.9 ps (base), +9.8 ps (revised), `signoff` | bank 9, revised bank 6 |
+| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +24.7 ps (base), +24.0 ps (revised), `signoff`; flat timing +24.7 ps and +24.0 ps | top 9, revised top 6 |
+| Hold, fast corner, top | >= 0 | +1.0 ps (base), +10.0 ps (revised), `signoff`; flat timing +3.9 ps and +9.8 ps | top 9, revised top 6 |
+| Slew, both levels | Liberty limits | none over (`signoff` electrical at all four levels; ECO stage worst 96.8% and 97.5% at the tops) | bank 9, top 9, revised bank 6, revised top 6 |
 | Routing | no overflow, no marker | 0 overflow and 0 markers at all four levels of this build | flow reports |
 | Admissions per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Frees per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Request to grant or NACK | <= 8 cycles | 6 cycles | bench `+test=workload` |
-| Partition utilization, base / revised | 45% / 53% | 44.61% / 52.39% routed | `signoff` size, bank 8, revised bank 5 |
-| Channels between partitions | <= 10 um | 6.000 um between banks, 1.968 um inside the bank, both revisions | own channel check, third candidate |
-| SLVT share, bank / top | <= 32% | 13.92% / 18.68% (bank 8, top 8), 13.97% / 18.47% (revised bank 5, revised top 5) | own SLVT check |
-| Static IR drop, bank / top | 1.0% / 1.5% | bank 0.37% (base), 0.33% (revised); top 0.95% (top 8, 6.66 mV), 1.09% (revised top 5, 7.62 mV) | `signoff` ir |
+| Partition utilization, base / revised | 45% / 53% | 44.61% / 52.39% routed | `signoff` size, bank 9, revised bank 6 |
+| Channels between partitions | <= 10 um | 6.000 um between banks, 1.968 um inside the bank, both revisions | own channel check |
+| SLVT share, bank / top | <= 32% | 13.92% / 18.68% (bank 9, top 9), 13.97% / 18.47% (revised bank 6, revised top 6) | own SLVT check |
+| Static IR drop, bank / top | 1.0% / 1.5% | bank 0.37% (base), 0.33% (revised); top 0.95% (top 9, 6.66 mV), 1.09% (revised top 6, 7.62 mV) | `signoff` ir |
 | Layers | M1-M6 bank, M1-M7 top | pass `signoff` routing at all four levels | `signoff` |
-| Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear of cells and of M1-M4 shapes on top 8 and revised top 5 | own keep-out check, exit check |
-| Scan chains | <= 1,000 flops (top), axi_clk alone | scan shift passes through all chains of both levels of both revisions | own scan-shift check, third candidate |
+| Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear of cells and of M1-M4 shapes on top 9 and revised top 6 | own keep-out check, exit check |
+| Scan chains | <= 1,000 flops (top), axi_clk alone | scan shift passes through all chains of both levels of both revisions | own scan-shift check |
 | Mutants caught, each level | 85% of 30 drawn, 70% of 20 control | bank 100% and 100%; top 96.7% (29 of 30) and 100% (the survivor has a pending row) | `signoff` mutants, all four levels |
 | Coverage, bank / top | 90% lines and branches | bank 100% lines and branches, top 99.6% lines and 99.0% branches (`signoff` coverage) | all four levels |
-| Revised pins and keep-out | N, E, W pins unchanged | 500 pins unchanged in chip coordinates, keep-out clear (exit check passes) | top 8, revised top 5 |
+| Revised pins and keep-out | N, E, W pins unchanged | 500 pins unchanged in chip coordinates, keep-out clear (exit check passes) | top 9, revised top 6 |
 
-Power of the bank is 30.08 mW in the workload run (bank 8 `signoff`), top
-8's is 154.38 mW and revised top 5's 154.73 mW; the SRAMs are modelled by a typical view
-only, so timing and power across them are estimates.
+Power of the bank is 30.08 mW in the workload run (bank 9 `signoff`), top
+9's is 154.38 mW and revised top 6's 154.73 mW. The SRAMs are modelled by a
+typical view only, so timing and power across them are estimates.
 
 ## Closed and open
 
@@ -130,11 +100,10 @@ Closed: the specification with its review table, the two Murphi models
 (`make model`), the RTL (frozen), the self-checking bench with a runner that
 shows each planted fault caught (`make own-bench-faults`), the constraints of
 both modes, the outline at RTL freeze, the flow of both levels through GDS,
-the sign-off of every level of both revisions on the head flow of the third
-release candidate (bank 8, top 8, revised bank 5, revised top 5, SIGNOFF
-PASS), their own checks and the revised outline's exit check on that build,
-the hand-off views of both revisions from that build, `make signoff` run
-whole from a clean checkout (first release candidate, about 5.5 hours), the
+the sign-off of every level of both revisions (SIGNOFF PASS under the
+release bars), their own checks and the revised outline's exit check, the
+hand-off views of both revisions from the release build, `make signoff`
+from a clean checkout with an empty build folder in 5 hours 34 minutes, the
 Liberty arc check's failures of the second candidate (cause found and fixed
 in the views), and the closure classes of the north input slew, the bank's
 slew, the top's hold repair and its scan-link share, the hold across the
@@ -142,12 +111,10 @@ bank boundary, the port budget's reference and the bank utilization.
 
 Open, each listed in `signoff/pending` where a check reports it:
 
-- Release 1.0: every level SIGNOFF PASS in one `make signoff` from a clean
-  checkout within six hours, then the release bars on that build. The
-  third candidate passes every level but was not run in one piece, and its
-  stage times add up to about six hours on the base stream. The fourth
-  candidate passes every level, but its base own checks and exit check
-  had not ended at the stop, and the release bars have not been run.
+- The release build's `make signoff` did not end in one piece: a stop
+  ended its last step, the 2-minute exit check, a minute after it began,
+  and the check passed when run again on the same folder. Its margin
+  against six hours is 26 minutes.
 - The west-edge via stacks that hold the base top's route for about 43
   minutes with one core busy: a grid change would clear them, but it moves
   the north and south M5 pins and needs another whole build.
