@@ -171,7 +171,7 @@ bank-views: $(if $(filter 3_place,$(BANK_VIEW_STAGE)),bank-place,$(if $(filter 4
 define bank_view
 	RBM_LEVEL=rbm_bank RBM_VARIANT=$(VARIANT) RBM_BUILD=$(BANK) RBM_VIEW=$(1) RBM_STAGE=$(BANK_VIEW_STAGE) \
 	$(STAGE) $(BANK)/stamps/views_$(1) $(BANK)/logs/views_$(1).log \
-	  $(TCL)/common.tcl $(TCL)/views.tcl flow/sdc/rbm_bank.sdc $(BANK_VIEW_INPUTS) -- \
+	  $(TCL)/common.tcl $(TCL)/views.tcl $(TCL)/abstract.tcl flow/sdc/rbm_bank.sdc $(BANK_VIEW_INPUTS) -- \
 	  $(OPENROAD) $(TCL)/views.tcl
 endef
 
@@ -227,7 +227,7 @@ top-views: top-final
 define top_view
 	RBM_LEVEL=rbm_top RBM_VARIANT=$(VARIANT) RBM_BUILD=$(TOP) RBM_VIEW=$(1) RBM_STAGE=6_final \
 	$(STAGE) $(TOP)/stamps/views_$(1) $(TOP)/logs/views_$(1).log \
-	  $(TCL)/common.tcl $(TCL)/views.tcl flow/sdc/rbm_top.sdc $(TOP)/6_final.odb \
+	  $(TCL)/common.tcl $(TCL)/views.tcl $(TCL)/abstract.tcl flow/sdc/rbm_top.sdc $(TOP)/6_final.odb \
 	  $(if $(filter slow typical fast,$(1)),$(BANK)/views/rbm_bank_$(1).lib $(TOP)/6_final_$(1).spef) -- \
 	  $(OPENROAD) $(TCL)/views.tcl
 endef

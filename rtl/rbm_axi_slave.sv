@@ -140,7 +140,9 @@ module rbm_axi_slave (
 
   // A core reset seen while an address is held turns the access into an error
   // with no effect. core_up is low for at least two clk cycles per reset, so
-  // an axi_clk edge always sees it.
+  // an axi_clk edge always sees it. The edge that first sees core_up low
+  // issues nothing either (issue_write and issue_read below), so an access
+  // reaches the core side only if it is answered OKAY.
   always_ff @(posedge axi_clk) begin
     abort_write_q <= aw_held_next & (abort_write_q | !core_up);
     abort_read_q  <= ar_held_next & (abort_read_q | !core_up);
@@ -162,8 +164,8 @@ module rbm_axi_slave (
   assign answer      = req_q & bus_ack;
   assign write_due   = aw_held_q & w_held_q & !bvalid_q & !(req_q & req_write_q);
   assign read_due    = ar_held_q & !rvalid_q & !(req_q & !req_write_q);
-  assign issue_write = write_due & !abort_write_q & link_idle;
-  assign issue_read  = read_due & !abort_read_q & link_idle & !(write_due & !abort_write_q);
+  assign issue_write = write_due & !abort_write_q & core_up & link_idle;
+  assign issue_read  = read_due & !abort_read_q & core_up & link_idle & !(write_due & !abort_write_q);
   assign fail_write  = write_due & abort_write_q;
   assign fail_read   = read_due & abort_read_q;
 

@@ -909,8 +909,8 @@ module rbm_retry_control
   // --------------------------------------------------------------------------
   // Retry output register
   // --------------------------------------------------------------------------
-  // retry_ready is the one input used before a flop: it clears the valid flop
-  // at the transfer edge, which a registered valid/ready source must do.
+  // retry_ready passes through logic before its flops: it clears the valid
+  // flop at the transfer edge, which a registered valid/ready source must do.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_valid <= 1'b0;

@@ -6,6 +6,7 @@
 # take the slow corner's clock to output. The SDC is read without input
 # drivers, because write_timing_model counts a driver into every arc.
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/abstract.tcl
 
 set view  $::env(RBM_VIEW)
 set stage $::env(RBM_STAGE)
@@ -16,6 +17,14 @@ set ::env(RBM_VIEWS) 1
 if {$view eq "lef"} {
   read_db $build/$stage.odb
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+  if {$level eq "rbm_top"} {
+    # The chip places its monitor in the keep-out box (abstract.tcl)
+    set cut [abstract_open_box $views_dir/$level.lef [keepout_box]]
+    if {$cut == 0} {
+      error "views: no obstruction of the abstract covered the keep-out box"
+    }
+    puts "keep-out box [keepout_box] taken out of $cut obstructions"
+  }
   puts "saved $views_dir/$level.lef"
 } elseif {$view in {func shift}} {
   # Constraints of one mode with every value resolved, for a reader
