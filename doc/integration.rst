@@ -478,9 +478,17 @@ Inside the box the block has no rows, a placement blockage and routing
 obstructions on M1 to M4. Supply straps and signal routes on M5 to M7 pass
 over it. The project's keep-out check found the box clear of cells and of
 M1 to M4 shapes on the routed tops of both revisions of the release build.
-The top's abstract obstructs every layer from M1 to M7 over the
-whole die, the box included, so the chip routes nothing across the block
-below M8 and the box needs no entry of its own in the abstract.
+
+The top's abstract leaves the box open on the cells' implant layers and on
+M1 to M4, and obstructs those layers over the rest of the die with four
+rectangles around the box. M5 to M7 are obstructed over the whole die, the
+box included. The chip places the monitor as a fixed instance whose outline
+lies inside the box, at the chip coordinates above, and its shapes below M5
+stay inside the box. The ASAP7 technology LEF defines no overlap layer, so
+the block's outline in the abstract stays a full rectangle, and the chip's
+placement check must accept the monitor inside it. The abstract offers the
+monitor no path out of the box below M8, since M1 to M4 are obstructed all
+round the box and M5 to M7 over it.
 
 10 South Strip of the Revised Outline
 =====================================

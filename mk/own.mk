@@ -157,4 +157,4 @@ own-bench-faults:
 own-faults: $(OWN_INPUTS)
 	corner=slow; $(OWN_ENV) OWN_STAGE=$(OWN_STAGE) \
 	  OWN_BANK_SPEF=$(OWN_BANK_SPEF) OWN_TOP_SPEF=$(OWN_TOP_SPEF) \
-	  scripts/test_own.sh tests/cases/own/*.tcl tests/cases/own/*.sed
+	  scripts/test_own.sh tests/cases/own/*.tcl tests/cases/own/*.sed tests/cases/own/*.lef

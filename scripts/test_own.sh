@@ -9,8 +9,9 @@
 #
 # A case names its check, the level whose database it edits and the item
 # that must fail. Database cases are Tcl run on a copy of the database, the
-# flat timing cases are sourced by the check itself, and the RTL case is a
-# sed script applied to a copy of one RTL file.
+# flat timing cases are sourced by the check itself, the RTL case is a
+# sed script applied to a copy of one RTL file, and an abstract case (.lef)
+# stands in for the top's built abstract.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -52,7 +53,23 @@ for case_file in "$@"; do
   fi
 
   case $check in
-    utilization|slvt_share|channels|keepout|scan_enable)
+    keepout)
+      # An abstract case is read in place of the built abstract
+      if [[ $case_file == *.lef ]]; then
+        OWN_LEVEL=rbm_top OWN_ODB=build/rbm_top/$variant/$stage.odb OWN_LEF=$case_file \
+          openroad -exit -no_init -threads "$threads" scripts/own/keepout.tcl > "$log" 2>&1
+        code=$?
+      elif ! edit_database rbm_top "$case_file" "$work/$name.odb" db; then
+        echo "CASE $name FAIL: the bad input could not be made (see $work/$name.odb.log)"
+        status=1
+        continue
+      else
+        OWN_LEVEL=rbm_top OWN_ODB=$work/$name.odb \
+          openroad -exit -no_init -threads "$threads" scripts/own/keepout.tcl > "$log" 2>&1
+        code=$?
+      fi
+      ;;
+    utilization|slvt_share|channels|scan_enable)
       if ! edit_database "${level:-rbm_top}" "$case_file" "$work/$name.odb" db; then
         echo "CASE $name FAIL: the bad input could not be made (see $work/$name.odb.log)"
         status=1

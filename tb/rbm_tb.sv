@@ -999,6 +999,11 @@ module rbm_tb;
   // they are stable for the next rising edge of axi_clk.
   int axi_aw_edge;
   int axi_ar_edge;
+  int axi_w_edge;
+  int axi_b_edge;
+  int axi_r_edge;
+  bit axi_b_seen;
+  bit axi_r_seen;
   int axi_writes_open;
   int axi_reads_open;
   int axi_answers_at_reset;
@@ -1014,6 +1019,8 @@ module rbm_tb;
     axi_b_hold      = 0;
     axi_r_hold      = 0;
     axi_answers_at_reset = 0;
+    axi_b_seen      = 0;
+    axi_r_seen      = 0;
   end
 
   task automatic axi_point();
@@ -1033,6 +1040,11 @@ module rbm_tb;
   // Called from the clk monitor on the edges where axi_clk rises, so that
   // both monitors count edges alike.
   function automatic void monitor_axi();
+    // a response seen first here rose at the axi_clk edge before
+    if (axi_bvalid && !axi_b_seen) axi_b_edge = cycle - 2;
+    if (axi_rvalid && !axi_r_seen) axi_r_edge = cycle - 2;
+    axi_b_seen = axi_bvalid;
+    axi_r_seen = axi_rvalid;
     if (!axi_aresetn) begin
       if (!axi_in_reset) begin
         axi_in_reset   = 1;
@@ -1064,6 +1076,7 @@ module rbm_tb;
         axi_aw_edge = cycle;
         axi_writes_open++;
       end
+      if (axi_wvalid && axi_wready) axi_w_edge = cycle;
       if (axi_arvalid && axi_arready) begin
         axi_ar_edge = cycle;
         axi_reads_open++;
@@ -3124,6 +3137,189 @@ module rbm_tb;
     core_reset();
     free_every_index();
     check_state("every slot index freed after a reset with the pool full");
+
+    // ---- writes and reads held across resets of two and three cycles
+    accesses_across_short_resets();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Accesses held across a short core reset
+  // --------------------------------------------------------------------------
+  // Response code of an access at a core reset, from its edges alone as the
+  // interface specification gives it (section 8.1): 1 for SLVERR. Edges at an
+  // even distance from accept are axi_clk edges, because an address only
+  // transfers on one.
+  function automatic bit cut_by_core_reset(int accept, int rise, int reset_edge, int release_edge);
+    if (rise == reset_edge || (rise == reset_edge + 1 && (reset_edge + 1 - accept) % 2 == 0)) return 0;
+    for (int x = reset_edge + 1; x <= release_edge + 1; x++)
+      if ((x - accept) % 2 == 0 && accept <= x && x <= rise) return 1;
+    return 0;
+  endfunction
+
+  function automatic string at_edge(int distance);
+    return (distance < 0) ? $sformatf("e%0d", distance) : $sformatf("e+%0d", distance);
+  endfunction
+
+  function automatic string reset_phase(int reset_edge, int axi_edge);
+    if ((reset_edge - axi_edge) % 2 == 0) return "e on an axi_clk edge";
+    return "e between axi_clk edges";
+  endfunction
+
+  // Core reset of low_cycles cycles whose edge e falls lead cycles after the
+  // next axi_clk point
+  task automatic reset_after(int lead, int low_cycles);
+    axi_point();
+    wait_cycles(lead);
+    rst_n = 0;
+    wait_cycles(low_cycles);
+    rst_n = 1;
+  endtask
+
+  // The engines raise AW, or AR, on their fourth axi_clk point after the
+  // fork, which puts that transfer 8 cycles after reset_after starts
+  // counting. W follows AW by 0, 2 or 2 * AXI_DATA_LATE cycles (order 0, 1
+  // or 3), so the lead below places W at e + offset.
+  task automatic write_across_reset(string name, int addr, int value, int reset_value, int order,
+                                    int offset, int low_cycles, output bit placed, output bit cut);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    int          gap;
+    int          accept;
+    int          reset_edge;
+    int          release_edge;
+    string       label;
+    gap = (order == 1) ? 2 : (order == 3) ? 2 * AXI_DATA_LATE : 0;
+    axi_aw_edge = -1;
+    axi_w_edge  = -1;
+    axi_b_edge  = -1;
+    fork
+      begin
+        repeat (4) axi_point();
+        axi_write(addr, value, 4'hf, order, resp, done);
+      end
+      reset_after(8 + gap - offset, low_cycles);
+    join
+    wait_initialised();
+
+    accept       = axi_aw_edge;
+    reset_edge   = core_reset_edge;
+    release_edge = core_release_edge;
+    cut   = cut_by_core_reset(accept, axi_b_edge, reset_edge, release_edge);
+    label = $sformatf("write of 0x%0h to %s, AW at %s, W at %s, B at %s, %0d-cycle reset, %s",
+                      value, name, at_edge(accept - reset_edge), at_edge(axi_w_edge - reset_edge),
+                      at_edge(axi_b_edge - reset_edge), release_edge - reset_edge, reset_phase(reset_edge, accept));
+    check(done && resp == (cut ? 2'b10 : 2'b00),
+          $sformatf("%s: answered %02b (done %0b), expected %02b", label, resp, done, cut ? 2'b10 : 2'b00));
+    placed = accept <= reset_edge + 2 && axi_w_edge - reset_edge == offset;
+    if (trace) $display("%0d %s: answered %02b", cycle, label, resp);
+
+    // only an address taken after the reset makes a write that lasts
+    reg_read(addr, data);
+    if (accept > release_edge + 1) begin
+      check(data == value, $sformatf("%s: reads 0x%0h after the reset, expected the written value", label, data));
+      reg_write(addr, reset_value);
+    end else begin
+      check(data == reset_value,
+            $sformatf("%s: reads 0x%0h after the reset, not its reset value 0x%0h", label, data, reset_value));
+    end
+  endtask
+
+  task automatic read_across_reset(string name, int addr, int value, int reset_value, int offset,
+                                   int low_cycles, output bit cut);
+    logic [31:0] data;
+    logic [31:0] after;
+    logic [1:0]  resp;
+    bit          done;
+    int          accept;
+    int          reset_edge;
+    int          release_edge;
+    int          rise;
+    string       label;
+    reg_write(addr, value);
+    axi_ar_edge = -1;
+    axi_r_edge  = -1;
+    fork
+      begin
+        repeat (4) axi_point();
+        axi_read(addr, data, resp, done);
+      end
+      reset_after(8 - offset, low_cycles);
+    join
+    wait_initialised();
+
+    accept       = axi_ar_edge;
+    rise         = axi_r_edge;
+    reset_edge   = core_reset_edge;
+    release_edge = core_release_edge;
+    cut   = cut_by_core_reset(accept, rise, reset_edge, release_edge);
+    label = $sformatf("read of %s holding 0x%0h, AR at %s, R at %s, %0d-cycle reset, %s",
+                      name, value, at_edge(accept - reset_edge), at_edge(rise - reset_edge), release_edge - reset_edge,
+                      reset_phase(reset_edge, accept));
+    check(done && resp == (cut ? 2'b10 : 2'b00),
+          $sformatf("%s: answered %02b (done %0b), expected %02b", label, resp, done, cut ? 2'b10 : 2'b00));
+    if (trace) $display("%0d %s: answered %02b with 0x%0h", cycle, label, resp, data);
+
+    // data 0 with SLVERR; an answer at e + 1 may carry either value
+    if (resp == 2'b10)
+      check(data == 0, $sformatf("%s: SLVERR with read data 0x%0h, not 0", label, data));
+    else if (accept > release_edge + 1)
+      check(data == reset_value, $sformatf("%s: reads 0x%0h, expected the reset value 0x%0h", label, data, reset_value));
+    else if (rise <= reset_edge)
+      check(data == value, $sformatf("%s: reads 0x%0h, expected the value held 0x%0h", label, data, value));
+    else if (rise == reset_edge + 1)
+      check(data == value || data == reset_value,
+            $sformatf("%s: reads 0x%0h, expected 0x%0h or the reset value 0x%0h", label, data, value, reset_value));
+
+    reg_read(addr, after);
+    check(after == reset_value,
+          $sformatf("%s: reads 0x%0h after the reset, not its reset value 0x%0h", label, after, reset_value));
+  endtask
+
+  // Every writable register kind, W from e - 4 to e + 6 with AW together
+  // with it, 2 cycles or 2 * AXI_DATA_LATE cycles ahead, and resets of two
+  // and three cycles. Odd offsets put e between axi_clk edges. Reads sweep
+  // AR from e - 8 to e + 3.
+  task automatic accesses_across_short_resets();
+    string names[5]  = '{"QUOTA[1]", "POOL_WM", "BANK_WM", "RETRY_TIMEOUT", "IRQ_ENABLE"};
+    int    addrs[5]  = '{int'(REG_QUOTA) + 4, int'(REG_POOL_WM), int'(REG_BANK_WM), int'(REG_RETRY_TIMEOUT),
+                         int'(REG_IRQ_ENABLE)};
+    int    values[5] = '{2, 3000, 700, 3, 'hf};
+    int    resets[5] = '{int'(QUOTA_RESET), int'(POOL_WM_RESET), int'(BANK_WM_RESET), int'(RETRY_TIMEOUT_RESET), 0};
+    int    orders[3] = '{0, 1, 3};
+    bit    covered[5][2][11];
+    bit    placed;
+    bit    cut;
+    int    writes[2];
+    int    reads[2];
+    int    missing;
+    watchdog_cycles += 400 * (5 * 2 * 3 * 11 + 2 * 12);
+    writes = '{0, 0};
+    reads  = '{0, 0};
+    for (int k = 0; k < 5; k++)
+      for (int low = 2; low <= 3; low++)
+        for (int o = 0; o < 3; o++)
+          for (int offset = -4; offset <= 6; offset++) begin
+            write_across_reset(names[k], addrs[k], values[k], resets[k], orders[o], offset, low, placed, cut);
+            if (placed) covered[k][low - 2][offset + 4] = 1;
+            writes[cut]++;
+          end
+
+    for (int low = 2; low <= 3; low++)
+      for (int offset = -8; offset <= 3; offset++) begin
+        read_across_reset(names[(offset + 8) % 5], addrs[(offset + 8) % 5], values[(offset + 8) % 5],
+                          resets[(offset + 8) % 5], offset, low, cut);
+        reads[cut]++;
+      end
+
+    // the sweep must have placed W at every offset with the address held
+    missing = 0;
+    foreach (covered[k, low, offset]) if (!covered[k][low][offset]) missing++;
+    check(missing == 0, $sformatf("core reset sweep: %0d of 110 W placements not reached with the address held", missing));
+    check(writes[1] > 0 && reads[1] > 0, "core reset sweep: no write or no read was cut by a reset");
+    $display("%0d core reset sweep: %0d writes (%0d OKAY, %0d SLVERR), %0d reads (%0d OKAY, %0d SLVERR)", cycle,
+             writes[0] + writes[1], writes[0], writes[1], reads[0] + reads[1], reads[0], reads[1]);
+    check_state("after the core reset sweep");
   endtask
 
   // ==========================================================================

@@ -3,7 +3,8 @@
 # ============================================================================
 #
 # openroad -exit -no_init -threads 4 scripts/own/keepout.tcl
-#   env OWN_VARIANT, OWN_ODB (the top's final database)
+#   env OWN_VARIANT, OWN_ODB (the top's final database), OWN_LEF (its built
+#   abstract), OWN_HANDOFF_LEF (the committed abstract)
 
 source [file join [file dirname [info script]] own.tcl]
 
@@ -13,6 +14,9 @@ if {$variant ni {base revised}} {
   own_stop $check "unknown variant '$variant'"
 }
 set odb [own_input $check OWN_ODB build/rbm_top/$variant/6_final.odb]
+set abstracts [dict create \
+  abstract [own_input $check OWN_LEF build/rbm_top/$variant/views/rbm_top.lef] \
+  handoff  [own_input $check OWN_HANDOFF_LEF handoff/$variant/rbm_top.lef]]
 
 # ----------------------------------------------------------------------------
 # Box in this outline's coordinates, from the specification (keep-out and
@@ -28,6 +32,7 @@ if {$variant eq "revised" && ![regexp {\* Keep-out: revised y ([0-9.]+) to ([0-9
   own_stop $check "the specification gives no revised keep-out box"
 }
 set layers {M1 M2 M3 M4}
+set box_um [list $x0 $y0 $x1 $y1]
 
 read_db $odb
 set block [ord::get_db_block]
@@ -138,6 +143,81 @@ foreach layer $layers {
   set hits [expr {[dict exists $shapes $layer] ? [lsort -unique [dict get $shapes $layer]] : {}}]
   own_result $check/rbm_top-$variant/$layer [expr {[llength $hits] == 0}] \
     [expr {[llength $hits] ? "[llength $hits] shapes inside: [join [lrange $hits 0 3] {, }]" : "no shape inside"}]
+}
+
+# ----------------------------------------------------------------------------
+# Abstracts: the chip places the monitor from these, so neither may obstruct
+# the box on M1 to M4 or on the cells' implant layers
+# ----------------------------------------------------------------------------
+# Every geometry line of the macro is read. A shape that is not a plain
+# rectangle, or an abstract with no obstruction at all, stops the item.
+set implants {LVTN LVTP RVTN RVTP SLVTN SLVTP}
+
+proc lef_shapes {path} {
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set shapes {}
+  set in_macro 0
+  set layer ""
+  set size {}
+  set count 0
+  foreach line $lines {
+    set words [regexp -all -inline {[^\s;]+} [lindex [split $line #] 0]]
+    set key [lindex $words 0]
+    switch -- $key {
+      MACRO   { set in_macro [expr {[lindex $words 1] eq "rbm_top"}] }
+      SIZE    { if {$in_macro} { set size [list [lindex $words 1] [lindex $words 3]] } }
+      LAYER   { set layer [lindex $words 1] }
+      RECT {
+        if {!$in_macro} continue
+        if {[lindex $words 1] eq "MASK"} {
+          set words [lreplace $words 1 2]
+        }
+        if {[llength $words] != 5} {
+          return -code error "cannot read '$line'"
+        }
+        lappend shapes [list $layer {*}[lrange $words 1 4]]
+      }
+      POLYGON - VIA - PATH {
+        if {$in_macro} {
+          return -code error "cannot read '$line' (only rectangles are read)"
+        }
+      }
+    }
+  }
+  if {[llength $size] != 2 || [llength $shapes] == 0} {
+    return -code error "no macro rbm_top with a size and shapes"
+  }
+  return [list $size $shapes]
+}
+
+dict for {tag path} $abstracts {
+  if {[catch {lef_shapes $path} read]} {
+    own_result $check/rbm_top-$variant/$tag/read 0 "$path: $read"
+    continue
+  }
+  lassign $read size lef_shapes
+  lassign $box_um bx0 by0 bx1 by1
+  lassign $size width height
+  if {!($bx0 > 0 && $by0 > 0 && $bx1 < $width && $by1 < $height)} {
+    own_result $check/rbm_top-$variant/$tag/read 0 "$path: box outside the macro ($width x $height um)"
+    continue
+  }
+  set hits [dict create]
+  foreach shape $lef_shapes {
+    lassign $shape layer a0 b0 a1 b1
+    set group [expr {$layer in $implants ? "cells" : $layer}]
+    if {$group ni [concat cells $layers]} continue
+    if {$a0 < $bx1 && $bx0 < $a1 && $b0 < $by1 && $by0 < $b1} {
+      dict lappend hits $group "$layer $a0 $b0 $a1 $b1"
+    }
+  }
+  foreach group [concat cells $layers] {
+    set found [expr {[dict exists $hits $group] ? [dict get $hits $group] : {}}]
+    own_result $check/rbm_top-$variant/$tag/$group [expr {[llength $found] == 0}] \
+      [expr {[llength $found] ? "[llength $found] shapes over the box, first [lindex $found 0]" : "box open, [llength $lef_shapes] shapes read"}]
+  }
 }
 
 own_finish $check
