@@ -307,8 +307,11 @@ normally.
 6 Port Budgets
 ==============
 
-Every port is registered at the block edge, except ``clk``, ``axi_clk`` and
-the scan ports. A budget is the share of the period outside the block,
+Every output comes straight from a flip-flop. ``req*_valid`` and
+``req*_header`` go straight into flip-flops, and the other inputs first pass
+through the logic of their handshake or reset (Interface Specification,
+section 2.1). ``clk``, ``axi_clk`` and the scan ports are outside these rules.
+A budget is the share of the period outside the block,
 applied as the maximum input or output delay to each signal of the
 interface, with a minimum delay of 0 ps. It is counted from the mean arrival
 of the port's clock at the block's registers, so the chip's registers on the

@@ -20,15 +20,19 @@ Ceyhan-RBM Specification.
 2.1 Conventions
 ---------------
 
-Every port is registered at the block edge. Each input goes straight into a
-flip-flop, and each output comes straight from one, with no logic between pin
-and flip-flop except the tools' buffers. ``clk``, ``axi_clk`` and the scan ports
-are the exceptions. The budget of a port is the external share of the period,
-applied as input delay and output delay to every signal of the interface, with
-a minimum of 0 ps. Core ports are timed against ``clk`` (1,176 ps) and AXI ports
-against ``axi_clk`` (2,352 ps). Every input is driven by a
-``BUFx2_ASAP7_75t_R``, and every output drives 10 fF. The module header lists
-the ports in the order of the tables below, and there are no other ports.
+Each output comes straight from a flip-flop, and ``req*_valid`` and
+``req*_header`` go straight into flip-flops, with no logic between pin and
+flip-flop except the tools' buffers. Every other input first passes through the
+logic of its handshake or reset: ``free*_valid`` and ``free*_slot`` (skid
+buffer push and multiplexer), ``rel*_ready``, ``retry_ready``, the AXI4-Lite
+valids, readies, addresses, data and strobes, ``rst_n`` and ``axi_aresetn``.
+``clk``, ``axi_clk`` and the scan ports are outside these rules. The budget of
+a port is the external share of the period, applied as input delay and output
+delay to every signal of the interface, with a minimum of 0 ps. Core ports are
+timed against ``clk`` (1,176 ps) and AXI ports against ``axi_clk`` (2,352 ps).
+Every input is driven by a ``BUFx2_ASAP7_75t_R``, and every output drives 10
+fF. The module header lists the ports in the order of the tables below, and
+there are no other ports.
 
 2.2 Clock and Reset
 -------------------
@@ -589,14 +593,16 @@ at 1 and no NACK storm is under way. Under that workload ``req*_ready`` and
 
 The slave holds at most one write and one read. ``AW`` and ``W`` may arrive in
 either order or together, and ``axi_awready``, ``axi_wready`` and
-``axi_arready`` stay 0 while their channel holds an access. ``B`` is sent after
-the register is written and ``R`` after it is read, with no fixed latency. When
-a write and a read are both waiting, the write is made first, so the read
-returns the written value. The response is OKAY (2'b00) except for an access
-cut by a core reset, which gets SLVERR (2'b10, section 8.1). Addresses are byte
-addresses of 32-bit words. ``axi_awaddr[1:0]``, ``axi_araddr[1:0]``,
-``axi_wdata[31:16]`` and ``axi_wstrb[3:2]`` are ignored, because no writable
-register field lies above bit 15.
+``axi_arready`` stay 0 while their channel holds an access, and are 1 from the
+``axi_clk`` edge of its response handshake (``axi_awready`` and ``axi_arready``
+only while the core domain is up). ``B`` is sent after the register is written
+and ``R`` after it is read, with no fixed latency. When a write and a read are
+both waiting, the write is made first, so the read returns the written value.
+The response is OKAY (2'b00) except for an access cut by a core reset, which
+gets SLVERR (2'b10, section 8.1). Addresses are byte addresses of 32-bit words.
+``axi_awaddr[1:0]``, ``axi_araddr[1:0]``, ``axi_wdata[31:16]`` and
+``axi_wstrb[3:2]`` are ignored, because no writable register field lies above
+bit 15.
 
 5 Admission and Retry
 =====================
@@ -674,7 +680,17 @@ of a decision, or in the cycle before, counts against the pool and its class
 as if already reserved, so when a retry grant and an ordinary request compete
 for the last slot above the watermark or quota, the retry grant wins. Retried
 requests choose banks before ordinary ones, and two requests of one cycle never
-get the same bank. Which bank and which slot serve a grant is otherwise free.
+get the same bank. A request accepted at edge n is steered on each bank's free
+count as it stood after edge n. A legal free is back in its bank's count from
+edge l + 4, where l is the edge at which it leaves its skid buffer (n + 1 for a
+free accepted at edge n that leaves at once). Which bank and which slot serve a
+grant is otherwise free.
+
+A legal free counts in ``pool_free`` and ``in_use[c]`` for requests accepted
+from edge C on, where C is the edge that captures its bank result: n + 7 for a
+free accepted at edge n that leaves its skid buffer at once, and later by any
+wait (section 4.3). A grant that expires at edge E releases its reservation and
+class place for requests accepted from edge E - 1 on.
 
 A retried request is charged to the class of its retry grant, which is the
 class of the request that listed the source, whatever class its header carries.
@@ -686,8 +702,9 @@ The release record has no class field, so the class charged is seen only in
 
 Flagged sources are kept in the NACK-order list in the order of their first
 NACK, each at most once. The appends of one cycle are ordered expiry first,
-then lane 0, then lane 1. In every cycle in which all these conditions hold, the
-list head leaves as a retry grant:
+then lane 0, then lane 1, and the re-listing of a retried request without a
+bank is its lane's append. In every cycle in which all these conditions hold,
+the list head leaves as a retry grant:
 
 * the list is not empty,
 * fewer than 16 retry grants are outstanding,
@@ -699,29 +716,36 @@ The issue reserves one slot and one place of the head's class. The retry grant
 carries the source, its oldest NACKed sequence number and its NACK count as it
 stood at the start of the issue cycle. A reason 1 NACK decided in the issue
 cycle is not in it, so the count may be one lower than the NACK words that the
-source receives up to two cycles after ``retry_valid`` rises. Only the head is
+source receives up to two cycles after ``retry_valid`` rises. A retry grant
+whose ``retry_valid`` rises after edge X is issued on the pool and class room
+that a request accepted at edge X - 3 sees. It counts against the pool and its
+class for requests accepted from edge X - 3 on, and its count includes the
+reason 1 NACKs of requests accepted up to edge X - 4. Only the head is
 issued. A head whose class has no room holds back every later source, of any
 class, until its own class frees a slot.
 
 Retry grants are issued only while the pool watermark in force is below the
 pool size of 3,072, that is while ``POOL_WM`` is at most 3,071 and ``BANK_WM``
-at most 765. Larger values are legal. Every ordinary request is then NACKed
-with reason 3 or 4, no retry grant is issued, and lowering the value releases
-the list in NACK order.
+at most 765. Larger values are legal. Every ordinary request is then NACKed,
+with reason 1 or 2 where steps 3 and 4 apply and reason 3 otherwise. No retry
+grant is issued, and lowering the value releases the list in NACK order.
 
 5.4 Retried Requests and Expiry
 -------------------------------
 
 A retry grant becomes outstanding when it is issued and stays so until its
-retried request is admitted or it expires. A request matches it as soon as it
-is issued, whether or not the host has taken it. The timer of a grant
-taken at edge t runs from that edge, and the grant expires at edge t + T + 1,
-or later when several grants fall due together. A grant also expires when its
-retried request finds no bank (step 2). On expiry the reservation and the class
-place are released, and the source stays flagged and returns to the list tail
-with its oldest sequence number and its count. NACKs of reason 1 received while
-the grant was outstanding are included in that count, and the reason 4 NACK of
-step 2 is not.
+retried request is admitted or it expires. A retried request accepted at edge X
+- 1 or later matches it, whether or not the host has taken it, where
+``retry_valid`` rises after edge X (section 5.3). The timer of a grant taken at
+edge t runs from that edge, and the grant expires at edge t + T + 1, or later
+when other grants expire close to it, by at most 5 cycles for each other grant
+that expires, or is matched while due, from edge t + T - 3 until its own
+expiry. Grants that fall due together expire in any order. A grant also expires
+when its retried request finds no bank (step 2). On expiry the reservation and
+the class place are released, and the source stays flagged and returns to the
+list tail with its oldest sequence number and its count. NACKs of reason 1
+received while the grant was outstanding are included in that count, and the
+reason 4 NACK of step 2 is not.
 
 Matching and expiry are resolved in the same stage, and a grant that is matched
 in its expiry cycle does not expire. A retried request accepted at edge n is
@@ -754,8 +778,7 @@ idle.
   quota is written below it.
 
 Near the pool watermark, whether an ordinary request is admitted depends on the
-cycle in which a retry grant is issued, which is not specified. The outcome
-there is free, and the invariants still hold.
+edge at which a retry grant is issued, which section 5.3 gives.
 
 6 Registers
 ===========
@@ -918,10 +941,45 @@ of a write to a quota or watermark has been seen is decided with the new value,
 and a request accepted earlier may see either value. A timer that is already
 running keeps the ``RETRY_TIMEOUT`` value it was started with.
 
-A counter read returns the count held at the ``axi_clk`` edge that raises
+A read returns the value held at the ``axi_clk`` edge that raises
 ``axi_rvalid``. The host's takes of release records and the ECC pulses reach
-their counters one cycle after the event, and the other events through the
-registered event outputs of the admission logic and the bank results.
+their counters one cycle after the event. The other events are in their
+registers from the edges in this table, and an access whose ``axi_rvalid``
+rises at a later edge includes the event. Edge n accepts a request, C captures
+a free's bank result (section 5.2), ``retry_valid`` rises after edge X
+(section 5.3), and E is an expiry edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Event
+     - Register
+     - Edge
+   * - request accepted at n
+     - ``POOL_FREE``, ``IN_USE`` and, for a retried admission, ``RESERVED``
+     - n + 2
+   * - request accepted at n
+     - its decision counter, ``STATUS`` bits 27:16
+     - n + 3
+   * - free result captured at C
+     - its counter, ``POOL_FREE``, ``IN_USE``, ``IRQ_STATUS`` bit 0 or 1
+     - C + 1
+   * - retry grant
+     - ``RESERVED`` and ``STATUS`` bits 15:8
+     - X - 1
+   * - retry grant
+     - ``STATUS`` bits 27:16
+     - X
+   * - retry grant
+     - ``CNT_RETRY_ISSUED``
+     - X + 1
+   * - expiry at E
+     - ``RESERVED`` and ``STATUS`` bits 15:8
+     - E
+   * - expiry at E
+     - ``IRQ_STATUS`` bit 2, ``STATUS`` bits 27:16
+     - E + 1
 
 7 Interrupts
 ============
@@ -985,8 +1043,9 @@ least two ``clk`` cycles. A core reset alone behaves as follows.
   before the reset reached it and completes with OKAY. Its read data is the
   value held at that edge (section 6.3), and its write is overwritten by the
   reset value.
-* Any other access whose address is held (accepted and not yet answered) at
-  an ``axi_clk`` edge from e + 1 to r + 1 completes with SLVERR, with read data
+* Any other access whose address is held (from the edge that accepts its
+  address up to and including the edge that raises its response) at an
+  ``axi_clk`` edge from e + 1 to r + 1 completes with SLVERR, with read data
   0, and has no effect. A response already on ``B`` or ``R`` keeps its value.
   Whatever the response, every register holds its reset value after the reset.
 * ``STATUS`` bit 0 is 1 from edge r + 200 and ``POOL_FREE`` holds the pool size
@@ -1096,8 +1155,8 @@ is given in this table.
      - no retry grant is lost. Issue resumes from the list head as soon as the
        conditions of section 5.3 hold.
    * - Pool watermark in force at 3,072 or more
-     - every ordinary request is NACKed with reason 3 or 4 and no retry grant
-       leaves until the value is lowered (section 5.3)
+     - every ordinary request is NACKed and no retry grant leaves until the
+       value is lowered (section 5.3 gives the reasons)
 
 9.2 Free Lanes
 --------------

@@ -1322,10 +1322,12 @@ words, 48 place-table words and 5 wide registers) and the top 123 (retry grant
 table entries, NACK-pending words, write queue entries, release stores and
 configuration byte lanes).
 
-Every port is registered at the block edge. Each input goes straight into a
-flip-flop and each output comes straight from one (``clk``, ``axi_clk`` and the
-scan ports excepted), and the port registers are placed within a few microns of
-their pins.
+Each output comes straight from a flip-flop, and ``req*_valid`` and
+``req*_header`` go straight into flip-flops. The other inputs first pass
+through the logic of their handshake or reset (Ceyhan-RBM Interface
+Specification, section 2.1). ``clk``, ``axi_clk`` and the scan ports are
+excepted, and the port registers are placed within a few microns of their
+pins.
 
 12 Floorplan
 ============
@@ -1773,8 +1775,7 @@ pipeline model covers them), bank identities (a missing bank is a free choice
 of the checker), release records, timer values (a taken entry may expire at any
 point), register writes (one watermark and one quota per class for the whole
 run) and the field widths (two sequence values and a count that saturates at
-2). Its sources are assumed to keep these rules, and the testbench must keep
-them as a sender:
+2). These rules are the message model's assumptions about its sources:
 
 * a source keeps at most one retried request per sequence number outstanding,
 * a retry grant that arrives while the retried request for its sequence
@@ -1785,6 +1786,9 @@ them as a sender:
 * requests of a flagged source other than the retried one are legal, and
 * every response word is matched to the oldest outstanding request of its
   lane.
+
+Where a source sends a retried request twice, the block's outcome is given in
+the Ceyhan-RBM Interface Specification, section 9.1.
 
 The pipeline model leaves out the pop, return and grant stages, the bank free
 lists (four bank cases stand for the ``avail`` and ``above_wm`` flags), the
