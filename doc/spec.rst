@@ -1084,7 +1084,7 @@ exchange each access over a four-phase level handshake.
 
 1. The AXI side raises ``bus_req``, with the write flag, the word address, the
    write data and the strobes held, when ``bus_req`` and ``bus_ack`` are both
-   low.
+   low and ``core_up`` is high.
 2. At the first ``clk`` edge that sees ``bus_req`` high and ``bus_ack`` low,
    the core side makes the access and raises ``bus_ack`` with ``bus_err``.
 3. At the next ``axi_clk`` edge the AXI side captures ``bus_err`` and the read
@@ -1095,7 +1095,10 @@ Each side changes its level only after the other has answered, so the
 handshake works for either phase of ``axi_clk``. One write and one read may be
 held, and when both wait the write is made first. While the core domain is in
 reset the core side answers every request at once with ``bus_err`` and no
-effect. The read data is not registered in the core domain. The AXI side
+effect. ``core_up`` is the registered core reset held one cycle longer, so an
+``axi_clk`` edge sees it low in every reset. An access held at such an edge is
+answered SLVERR with no request, and the edge that first sees it low issues
+nothing either, so an access is made exactly when it is answered OKAY. The read data is not registered in the core domain. The AXI side
 captures it at the ``axi_clk`` edge that raises ``axi_rvalid``.
 
 Each byte lane of a configuration register has its own clock gate. The values

@@ -150,7 +150,7 @@ foreach layer $layers {
 # the box on M1 to M4 or on the cells' implant layers
 # ----------------------------------------------------------------------------
 # Every geometry line of the macro is read. A shape that is not a plain
-# rectangle, or an abstract with no obstruction at all, stops the item.
+# rectangle, or an abstract with no shape at all, stops the item.
 set implants {LVTN LVTP RVTN RVTP SLVTN SLVTP}
 
 proc lef_shapes {path} {
