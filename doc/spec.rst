@@ -1569,7 +1569,9 @@ was unchanged in chip coordinates.
 12.7 Outline at RTL Freeze
 --------------------------
 
-The RTL is frozen at commit ``0be946b``. The last change before the freeze
+The RTL is frozen at commit ``0be946b``, except for the AXI side's issue
+terms (section 8), which commit ``d7fcd12`` changed. The last change before
+the freeze
 starts the assertions after the first reset, because gate-level runs from a
 random or all-ones power-up state failed one of them at the first clock edge.
 The logic is unchanged, and both layouts of the first full pass are from the
