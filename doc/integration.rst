@@ -232,10 +232,11 @@ paths alone has been reported, so the margin that a given skew would leave is
 not known. Inside the block the ``axi_clk`` tree is balanced to ``clk`` at the
 crossing registers. In top 4 it took seven root stages to meet the ``clk``
 registers, which stand at about 648 ps of insertion delay (run record Second
-Full Pass, section 4.1). In top 9's sign-off run under the release bars the
-mean clock arrival at the port registers is 562.9 ps for ``clk`` (458
-registers) and 550.2 ps for ``axi_clk`` (83) at the slow corner, and 330.5
-and 320.4 ps at the fast corner (run record Release 1.0, section 2).
+Full Pass, section 4.1). In top 10's sign-off run the mean clock arrival at
+the port registers is 566.5 ps for ``clk`` (462 registers) and
+530.3 ps for ``axi_clk`` (83) at the slow corner, and 334.6 and
+308.5 ps at the fast corner (run record Core Reset and Abstract Fix,
+section 4).
 
 In ``shift`` mode the constraints generate ``axi_clk`` from ``clk`` by division
 by one, so the chip must drive both pins with the same 100 MHz (10 ns) clock,
@@ -409,10 +410,10 @@ simulation through all 16 chains on the netlists of top 4 and bank 4 passed.
 The later flow stitches the chains again leaf by leaf after the clock tree
 is built and keeps their ports, flip-flops and lengths. Its rerun on top 4
 shifted all 16 chains at gate level (run record Closure, section 2.4). On
-the final netlists of both revisions of the release build, the shift
+the final netlists of both revisions of the delivered build, the shift
 simulation passes through all 16 chains of the top and both chains of the
-bank, each bank chain 1,518 flip-flops long (run record Release 1.0,
-section 3).
+bank, each bank chain 1,518 flip-flops long (run record Core Reset and
+Abstract Fix, section 5).
 
 In ``func`` mode ``scan_en`` must be held at 0, and the scan flip-flops then
 load their functional inputs, so the scan ports carry no data. The ASAP7 scan
@@ -461,11 +462,11 @@ dropped 0.95% on ``VDD`` (6.66 mV at ``u_bank2``) and read 154.3 mW (run
 record Closure, section 4.2). In the revised outline, revised bank 2's run
 read 30.10 mW, and revised top 2 dropped 1.09% on ``VDD`` and 1.08% on
 ``VSS`` (7.62 mV at ``u_bank2``) and read 154.5 mW (run record Revised
-Outline, section 3.5). In the release build, whose views are the committed
-ones, bank 9 dropped 0.37% (2.60 mV) and read 30.08 mW, revised bank 6
-0.33% (2.31 mV) and 30.10 mW, top 9 0.95% (6.66 mV) and 154.38 mW, and
-revised top 6 1.09% (7.62 mV) and 154.73 mW (run record Release 1.0,
-section 2).
+Outline, section 3.5). In the delivered build, whose views are the
+committed ones, bank 10 dropped 0.37% (2.60 mV) and read 30.08 mW, revised
+bank 7 0.33% (2.31 mV) and 30.10 mW, top 10 dropped 0.95% (6.66 mV) and 154.24 mW,
+and revised top 7 dropped 1.09% (7.62 mV) and 154.72 mW (run record Core Reset and
+Abstract Fix, section 4).
 
 9 Keep-Out
 ==========
@@ -480,7 +481,8 @@ lies in the top band, below ``u_bank1``, and no bank pin stands above it.
 Inside the box the block has no rows, a placement blockage and routing
 obstructions on M1 to M4. Supply straps and signal routes on M5 to M7 pass
 over it. The project's keep-out check found the box clear of cells and of
-M1 to M4 shapes on the routed tops of both revisions of the release build.
+M1 to M4 shapes on the routed tops of both revisions of the delivered build,
+and open on those layers in their built and committed abstracts.
 
 The top's abstract leaves the box open on the cells' implant layers and on
 M1 to M4, and obstructs those layers over the rest of the die with four
@@ -531,8 +533,9 @@ edge and layer, and the keep-out box unchanged (run record Second Full Pass,
 section 5). On the routed tops (top 5 and revised top 2) the exit check
 passes: the 500 pins keep their chip coordinates, edge, layer and size, and
 the revised keep-out holds no cell and no M1 to M4 shape (run record Revised
-Outline, section 3.5). It passes again on top 9 and revised top 6, the
-tops of the release (run record Release 1.0, section 3).
+Outline, section 3.5). It passes again on top 10 and revised top 7, the
+tops of the delivered build (run record Core Reset and Abstract Fix,
+section 5).
 
 11 Views
 ========
@@ -555,7 +558,8 @@ written likewise in the folder ``rbm_bank``.
      - with fill, the bank GDS merged in
    * - Abstract
      - ``rbm_top.lef``
-     - pins, supply pins on M7, obstructions over the occupied layers
+     - pins, supply pins on M7, obstructions over the occupied layers, open
+       over the keep-out box on the implant layers and M1 to M4 (section 9)
    * - Timing models
      - ``rbm_top_slow.lib``, ``rbm_top_typical.lib``, ``rbm_top_fast.lib``
      - ``func`` mode, one corner each
@@ -613,25 +617,37 @@ The views have the following limits.
 12 Known Misses
 ===============
 
-Release 1.0 (run record Release 1.0) signs off every level of both
-revisions: bank 9, top 9, revised bank 6 and revised top 6 are SIGNOFF PASS
-under the release bars, the own checks of both revisions pass, and the
-revised outline's exit check passes. The views under ``handoff/`` come from
-that build. The misses and thin margins below are those of the release;
-the sign-off pending list holds the one that a check reports (top mutant 6).
+In the delivered build (run record Core Reset and Abstract Fix) bank 10,
+revised bank 7 and revised top 7 are SIGNOFF PASS, and top 10 fails one
+item of its clocks check (below). The own checks of both revisions pass.
+The views under ``handoff/`` come from that build, on which the release
+bars have not run. The misses and thin
+margins below are those of this build, and the sign-off pending list holds
+the one that a check reports (top mutant 6).
 
-* Top 9's hold is +1.0 ps in its sign-off run at the fast corner (+5.3 ps
-  typical, +10.6 ps slow), against +14.9 ps at global route. Its worst hold
-  path runs from the input port ``req1_header[50]`` to its first register,
-  so on the base outline the port budgets' hold side of the request inputs
-  has about 1 ps to spare; the chip's driver of those inputs should not
-  arrive earlier than the budget says.
+* Top 10 fails the sign-off's port-skew item on one register: the port
+  register ``u_admission/u_decide/g_pop_header[3].header_q[52]``, which
+  drives bit 52 of ``u_bank3``'s pop header, takes its clock at 654.6 ps
+  against a mean of 566.5 ps for the top's 462 port registers at the slow
+  corner (88.1 ps, limit 58.8 ps). Every other check of top 10 passes. The
+  base views carry that clock arrival. The revised top passes this item
+  (skew 36.6 ps).
+* Revised top 7's setup margin is +2.1 ps at the slow corner, on the
+  lookup's NACK-pending read of lane 0 (from ``in_header[4]``), and top 10's
+  is +13.4 ps on the same read of lane 1.
+* Top 10's hold is +2.6 ps at the fast corner, from the input port
+  ``free0_valid`` to ``u_free0/free_ready``, so on the base outline the port
+  budgets' hold side of the free inputs has about 3 ps to spare; revised top
+  7's is +3.9 ps inside the block.
 * The revised bank buffers the clock pin of its far SRAM (``u_desc2``) on a
   branch of its own, which the base bank does not; the base bank's port
-  registers are within 12.6 ps without it (bank 9's sign-off run). The two revisions' bank trees
-  therefore differ by that one buffer.
+  registers are within 12.6 ps without it (bank 10's sign-off run). The two
+  revisions' bank trees therefore differ by that one buffer.
 * Top mutant 6 (bit 2 of lane 0's ``update_retried_class`` flip-flop stuck
   at 0) survives all testbench runs, and no proof has decided whether the
   ports can reach it.
 * The ECO stage repairs only by cell flavour swaps, so repairs that need new
   wires are listed and not made.
+* The abstract obstructs M1 to M4 all round the keep-out box and M5 to M7
+  over it, so it gives the monitor no path out of the box below M8
+  (section 9).

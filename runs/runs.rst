@@ -550,6 +550,54 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 47,537
      - 7,007.7
      - 50.71% (banks as macros)
+   * - `Core Reset and Abstract Fix`_ bank 10
+     - ``rbm_bank``
+     - base, 110.640 x 129.60 um
+     - ``signoff`` whole, SIGNOFF PASS
+     - +78.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 18,624
+     - 2,767.4
+     - 44.61%
+   * - `Core Reset and Abstract Fix`_ revised bank 7
+     - ``rbm_bank``
+     - revised, 110.640 x 110.16 um
+     - ``signoff`` whole, SIGNOFF PASS
+     - +129.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 18,563
+     - 2,746.6
+     - 52.39%
+   * - `Core Reset and Abstract Fix`_ revised top 7
+     - ``rbm_top``
+     - revised, 460.80 x 244.80 um
+     - ``signoff`` whole, SIGNOFF PASS
+     - +2.1
+     - 0
+     - +3.9
+     - 1
+     - 0
+     - 47,807
+     - 7,085.2
+     - 52.10% (banks as macros)
+   * - `Core Reset and Abstract Fix`_ top 10
+     - ``rbm_top``
+     - base, 460.80 x 288.00 um
+     - ``signoff`` whole, SIGNOFF FAIL
+     - +13.4
+     - 0
+     - +2.6
+     - 6
+     - 0
+     - 47,878
+     - 7,068.7
+     - 50.75% (banks as macros)
 
 .. _First Placement of Both Levels (base): first_placement.rst
 .. _Revised Outline Trial (floorplan only): revised_trial.rst
@@ -564,3 +612,4 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
 .. _Third Release Candidate: candidate3.rst
 .. _Fourth Release Candidate: candidate4.rst
 .. _Release 1.0: release1.rst
+.. _Core Reset and Abstract Fix: reset_fix.rst

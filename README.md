@@ -10,118 +10,153 @@ bank partition `rbm_bank` (768 slots and five SRAMs each) under the top
 `rbm_top` (four SRAMs), 24 `fakeram_256x64` macros in all. An AXI4-Lite block on
 the divided `axi_clk` holds watermarks, quotas and counters.
 
-![Top level routed, base outline](runs/img/top8_final.png)
+![Top level routed, base outline](runs/img/top10_final.png)
 
-The picture shows the routed top of the base outline (460.80 x 288.00 um):
-the four banks along the north edge, the top logic in the band below them,
-the keep-out and the four retry-table SRAMs east of it. It was drawn from top
-8, and the picture that the flow draws of top 9, the release's, is the same
-file byte for byte.
+The picture shows the routed top of the base outline (460.80 x 288.00 um)
+as the flow draws it for top 10: the four banks along the north edge, the
+top logic in the band below them, the keep-out and the four retry-table
+SRAMs east of it.
 
 ## Status
 
-Release 1.0 is commit `f0f5a2d` (tag `v1.0`). The RTL is frozen at commit
-`0be946b` (Ceyhan-RBM Specification, section 12.7). Every figure below comes
-from the release build (run record Release 1.0) unless a run is named.
+The latest build is that of commit `f3df91a` (run record Core Reset and
+Abstract Fix). Its revised outline is signed off, and its base top fails one
+sign-off item (below). It removes two defects of Release 1.0 (`f0f5a2d`): a
+register access cut by a short core reset could be answered SLVERR and
+still be made, and the top's abstract obstructed the monitor keep-out on
+M1 to M4. The RTL is frozen at commit `0be946b`, except for the AXI side's
+issue terms, which commit `d7fcd12` changed (Ceyhan-RBM Specification,
+section 12.7). Every figure below comes from that build unless a run is
+named. The release bars have not run on it.
 
-The release build is `make signoff HANDOFF_UPDATE=1` of `0d2de54` in a clean
+The build ran the four steps of `make signoff HANDOFF_UPDATE=1` in a clean
 checkout with an empty build folder, threads pinned (banks 8 and 6, base top
-8, revised top 6), started at 03:08 UTC on 25 December (run record Fourth
-Release Candidate). Its levels are bank 9, top 9, revised bank 6 and revised
-top 6. Every level was SIGNOFF PASS in that run, the own checks of both
-revisions passed, and the revised outline's exit check passed. Its steps
-took 5 hours 34 minutes, in two pieces: a stop ended the 2-minute exit check
-at 08:41, and it ran again on the same folder at 08:54.
+8, revised top 6), from 17:43 UTC on 25 December. Steps 1 and 2 ran at
+`d7fcd12` and steps 3 and 4 and the exit check at `f3df91a`. The two commits
+differ in the bench, the own checks, their bad inputs and the integration
+notes, none of which steps 1 and 2 read. Its levels are bank 10, top 10,
+revised bank 7 and revised top 7. Bank 10, revised bank 7 and revised top 7
+are SIGNOFF PASS. Top 10 is SIGNOFF FAIL on one item of its clocks check:
+the port register `u_admission/u_decide/g_pop_header[3].header_q[52]` takes
+its clock 88.1 ps after the mean of the top's 462 port registers at the slow
+corner, against a limit of 58.8 ps (71.5 and 62.3 ps at the typical and fast
+corners). Every other check of top 10 passes. The own checks of both
+revisions passed (253 results each).
 
-The release bars then ran on that build by `make signoff RELEASE=1` at
-`f0f5a2d` in the same checkout and folder. The two commits differ in
-documents, records, hand-off manifests and the own checks only, so none of
-the 164 stage commands ran again. Every level is SIGNOFF PASS under
-`signoff run --release`, its `record` check equal figure for figure to
-`runs/signoff.csv`, and the own checks (243 results for each revision) and
-the exit check pass again at `f0f5a2d`:
+- Bank 10 (base outline): 29 checks (setup +78.9 ps, hold +3.9 ps, IR 0.37%,
+  utilization 44.61% against 45%), every figure equal to bank 9's.
+- Revised bank 7: 29 checks (setup +129.6 ps, hold +9.8 ps, IR 0.33%,
+  utilization 52.39% against 53%), every figure equal to revised bank 6's.
+- Top 10 (base outline): routed with no marker in 158 minutes; SIGNOFF FAIL,
+  29 of 30 checks (setup +13.4 ps, hold +2.6 ps at the fast corner, IR
+  0.95%, power 154.24 mW, 47,878 cells).
+- Revised top 7: routed with no marker in 132 minutes; 30 checks (setup +2.1
+  ps, hold +3.9 ps, IR 1.09%, power 154.72 mW, 47,807 cells).
 
-- Bank 9 (base outline): 30 checks (setup +78.9 ps, hold +3.9 ps, IR
-  0.37%, utilization 44.61% against 45%).
-- Revised bank 6: 30 checks (setup +129.6 ps, hold +9.8 ps, IR 0.33%,
-  utilization 52.39% against 53%).
-- Top 9 (base outline): routed with no marker in 161 minutes; 31
-  checks (setup +24.7 ps, hold +1.0 ps at the fast corner, IR 0.95%, power
-  154.38 mW, 47,537 cells).
-- Revised top 6: routed with no marker in 125 minutes; 31 checks (setup
-  +24.0 ps, hold +10.0 ps, IR 1.09%, power 154.73 mW, 47,783 cells).
-
-Top 9's hold, +1.0 ps at the fast corner from the input port
-`req1_header[50]`, is the thinnest margin of the release. It was +14.9 ps at
-global route and +2.4 ps in the final stage. The banks and tops repeat the
-third release candidate's figures exactly (run record Third Release
-Candidate), since the flow repeats at pinned thread counts.
+The banks' text views equal the committed ones, since their RTL and flow did
+not change. The tops' netlists differ from Release 1.0's by the fix, so
+their placement and routes differ too. Revised top 7's setup, +2.1 ps from
+`u_admission/u_input/in_header[4]$_DFF_P_/QN` to the lookup's NACK-pending
+read of lane 0, is the thinnest margin of this build (revised top 6: +24.0
+ps). Top 10's hold is +2.6 ps at the fast corner (+13.6 ps typical, +31.9 ps
+slow), against +1.0 ps in Release 1.0.
 
 The base top's lasting route markers were found at the west edge, where
 the supply grid's stacked vias under the first M5 strap pair stand within
 half a micron of the west pins, and at the mouth of the channel between
 `u_bank2` and `u_bank3` (run record Fourth Release Candidate, section 4).
-They hold the base top's detailed route for about 43 minutes with one core
-busy.
+Top 10's route again spent its last iterations on a few dozen markers
+with about one core busy.
 
 The table compares each target of the specification with the figures of
-the release build, from the whole `signoff` runs and the own checks, as
-named.
+this build, from the whole `signoff` runs and the own checks, as named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +78.9 ps (base), +129.6 ps (revised), `signoff` | bank 9, revised bank 6 |
-| Hold, fast corner, bank | >= 0 | +3.9 ps (base), +9.8 ps (revised), `signoff` | bank 9, revised bank 6 |
-| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +24.7 ps (base), +24.0 ps (revised), `signoff`; flat timing +24.7 ps and +24.0 ps | top 9, revised top 6 |
-| Hold, fast corner, top | >= 0 | +1.0 ps (base), +10.0 ps (revised), `signoff`; flat timing +3.9 ps and +9.8 ps | top 9, revised top 6 |
-| Slew, both levels | Liberty limits | none over (`signoff` electrical at all four levels; ECO stage worst 96.8% and 97.5% at the tops) | bank 9, top 9, revised bank 6, revised top 6 |
-| Routing | no overflow, no marker | 0 overflow and 0 markers at all four levels of this build | flow reports |
+| Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +78.9 ps (base), +129.6 ps (revised), `signoff` | bank 10, revised bank 7 |
+| Hold, fast corner, bank | >= 0 | +3.9 ps (base), +9.8 ps (revised), `signoff` | bank 10, revised bank 7 |
+| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +13.4 ps (base), +2.1 ps (revised), `signoff`; flat timing +13.4 ps and +2.1 ps | top 10, revised top 7 |
+| Hold, fast corner, top | >= 0 | +2.6 ps (base), +3.9 ps (revised), `signoff`; flat timing +3.9 ps and +3.9 ps | top 10, revised top 7 |
+| Slew, both levels | Liberty limits | none over (`signoff` electrical at all four levels; ECO stage worst 99.5% and 93.6% at the tops) | bank 10, top 10, revised bank 7, revised top 7 |
+| Routing | no overflow, no marker | 0 markers at all four levels; global route left 6 (top 10) and 1 (revised top 7) overflow on M4, which the detailed route cleared | flow reports |
 | Admissions per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Frees per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Request to grant or NACK | <= 8 cycles | 6 cycles | bench `+test=workload` |
-| Partition utilization, base / revised | 45% / 53% | 44.61% / 52.39% routed | `signoff` size, bank 9, revised bank 6 |
+| Partition utilization, base / revised | 45% / 53% | 44.61% / 52.39% routed | `signoff` size, bank 10, revised bank 7 |
 | Channels between partitions | <= 10 um | 6.000 um between banks, 1.968 um inside the bank, both revisions | own channel check |
-| SLVT share, bank / top | <= 32% | 13.92% / 18.68% (bank 9, top 9), 13.97% / 18.47% (revised bank 6, revised top 6) | own SLVT check |
-| Static IR drop, bank / top | 1.0% / 1.5% | bank 0.37% (base), 0.33% (revised); top 0.95% (top 9, 6.66 mV), 1.09% (revised top 6, 7.62 mV) | `signoff` ir |
+| SLVT share, bank / top | <= 32% | 13.92% / 17.87% (bank 10, top 10), 13.97% / 17.77% (revised bank 7, revised top 7) | own SLVT check |
+| Static IR drop, bank / top | 1.0% / 1.5% | bank 0.37% (base), 0.33% (revised); top 0.95% (top 10, 6.66 mV), 1.09% (revised top 7, 7.62 mV) | `signoff` ir |
 | Layers | M1-M6 bank, M1-M7 top | pass `signoff` routing at all four levels | `signoff` |
-| Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear of cells and of M1-M4 shapes on top 9 and revised top 6 | own keep-out check, exit check |
+| Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear of cells and of M1-M4 shapes on top 10 and revised top 7, and open over the box in both tops' abstracts | own keep-out check, exit check |
 | Scan chains | <= 1,000 flops (top), axi_clk alone | scan shift passes through all chains of both levels of both revisions | own scan-shift check |
 | Mutants caught, each level | 85% of 30 drawn, 70% of 20 control | bank 100% and 100%; top 96.7% (29 of 30) and 100% (the survivor has a pending row) | `signoff` mutants, all four levels |
 | Coverage, bank / top | 90% lines and branches | bank 100% lines and branches, top 99.6% lines and 99.0% branches (`signoff` coverage) | all four levels |
-| Revised pins and keep-out | N, E, W pins unchanged | 500 pins unchanged in chip coordinates, keep-out clear (exit check passes) | top 9, revised top 6 |
+| Revised pins and keep-out | N, E, W pins unchanged | 500 pins unchanged in chip coordinates, keep-out clear and open in the abstracts (exit check passes) | top 10, revised top 7 |
 
-Power of the bank is 30.08 mW in the workload run (bank 9 `signoff`), top
-9's is 154.38 mW and revised top 6's 154.73 mW. The SRAMs are modelled by a
+Power of the bank is 30.08 mW in the workload run (bank 10 `signoff`), top
+10's is 154.24 mW and revised top 7's 154.72 mW. The SRAMs are modelled by a
 typical view only, so timing and power across them are estimates.
 
 ## Closed and open
 
 Closed: the specification with its review table, the two Murphi models
-(`make model`), the RTL (frozen), the self-checking bench with a runner that
-shows each planted fault caught (`make own-bench-faults`), the constraints of
-both modes, the outline at RTL freeze, the flow of both levels through GDS,
-the sign-off of every level of both revisions (SIGNOFF PASS under the
-release bars), their own checks and the revised outline's exit check, the
-hand-off views of both revisions from the release build, `make signoff`
-from a clean checkout with an empty build folder in 5 hours 34 minutes, the
-Liberty arc check's failures of the second candidate (cause found and fixed
-in the views), and the closure classes of the north input slew, the bank's
-slew, the top's hold repair and its scan-link share, the hold across the
-bank boundary, the port budget's reference and the bank utilization.
+(`make model`), the RTL (frozen but for the core-reset fix), the
+self-checking bench with a runner that shows each planted fault caught
+(`make own-bench-faults`), the constraints of both modes, the outline at
+RTL freeze, the flow of both levels through GDS, the sign-off of bank 10,
+revised bank 7 and revised top 7, the own checks of both revisions and the
+revised outline's exit check, the revised outline's hand-off views from
+this build (the top's abstract open over the keep-out box on the implant
+layers and M1 to M4), the core-reset rule for register accesses (a bench sweep of 354
+accesses across two- and three-cycle resets, and a bad input that restores
+the defect), and the interface specification's port timing (register
+timing table, retry issue and match edges, the returns of frees and
+expiries, the expiry bound).
+
+No ECO or metal-change script was written for the two defects: both
+revisions were built again from the RTL and flow.
 
 Open, each listed in `signoff/pending` where a check reports it:
 
-- The release build's `make signoff` did not end in one piece: a stop
-  ended its last step, the 2-minute exit check, a minute after it began,
-  and the check passed when run again on the same folder. Its margin
-  against six hours is 26 minutes.
-- The west-edge via stacks that hold the base top's route for about 43
-  minutes with one core busy: a grid change would clear them, but it moves
-  the north and south M5 pins and needs another whole build.
+- Top 10 is SIGNOFF FAIL on the port skew of one register (88.1 ps against
+  58.8 ps, run record Core Reset and Abstract Fix, section 4). Its cause
+  was not read, no ECO was made, and the base outline's committed views
+  come from this failing top. The base outline is therefore not signed
+  off at this commit; Release 1.0's base views are signed off but carry
+  the two defects.
+- The release bars have not run on this build, so no release follows it
+  yet.
+- `make signoff` has not run as one command from an empty folder to its
+  end in one piece: this build ran its steps as two commands, with the
+  checkout moved between them, and Release 1.0's was split by a stop.
+- The west-edge via stacks hold the base top's route for about 40 minutes
+  with one core busy: a grid change would clear them, but it moves the
+  north and south M5 pins and needs another whole build.
 - The ECO stage still repairs by cell flavour swaps only. Its path that adds
   cells routes a bank to no marker but moves one untouched wire, which the
   stage rejects (run record ECO Stage on the Routed Top, section 6).
 - Top mutant 6 survives, with the written argument in `signoff/pending`.
+- The abstract obstructs M1 to M4 all round the keep-out box and M5 to M7
+  over it, so it gives the monitor no path out of the box below M8
+  (Integration Notes, section 9).
+- The bench's reference model lets a retry grant expire at most 16 cycles
+  late, while the design's bound is 5 cycles for each other grant expiring
+  close to it (Interface Specification, section 5.4). A run outside the
+  bench with sixteen grants falling due together measured expiries up to
+  49 cycles late, and the model reported a failure in two of 18 such runs
+  with traffic.
+  No bench test brings more than a few grants due together.
+- The core-reset sweep leaves out AW-to-W gaps other than 0, 2 and 16
+  cycles, traffic during the reset and a write and a read held together.
+  Its reads cannot show from the ports whether a read was made, and for a
+  read answered OKAY at e + 1 it accepts the value before the reset or the
+  reset value.
+- Of the port timing figures of the interface specification, the register
+  edges of requests, retry grants, expiries and a free, a free's return to
+  its bank count and the expiry spacing were measured in probe runs outside
+  the bench. The retry issue, match and count edges (X - 3, X - 1, X - 4),
+  the expiry's release for requests from E - 1 and the steering on the bank
+  counts after edge n were checked by reading the RTL only.
 
 ## Use
 
