@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Uses clock_domain, driving_register, flop_center and remove_dead of
-# scan_stitch.tcl.
+# scan_stitch.tcl, and arrival, clock_source and flop_means of cts.tcl.
 
 # ----------------------------------------------------------------------------
 # Chains as stitched
@@ -232,6 +232,68 @@ proc safe_end {flops} {
 }
 
 # ----------------------------------------------------------------------------
+# Chain ends near the mean clock arrival
+# ----------------------------------------------------------------------------
+# scan_in and scan_out are timed in the functional mode too (a multicycle
+# of two), so a chain's first and last flops are port registers, and
+# sign-off holds every port register within 5% of the period of their mean
+# clock arrival at each corner. The walk starts at the flop nearest
+# scan_in, whatever its clock: in top 10 that was a pop-header register of
+# u_bank3, clocked 88.1 ps after the mean at the slow corner against a
+# limit of 58.8 ps. So each end must take its clock within end_window_ps of
+# its clock's mean flop arrival at the slow corner. An end that does not
+# stays where it is in the chain, and the flop nearest it on the die that
+# does takes the end; a chain whose ends are near the mean keeps its order.
+set end_window_ps 20.0
+
+proc near_mean {flop means} {
+  global end_window_ps
+  set iterm [$flop findITerm CLK]
+  set port [lindex [clock_source $iterm] 0]
+  if {![dict exists $means $port]} {
+    error "scan_reorder: no mean clock arrival for [$flop getName] (clock '$port')"
+  }
+  return [expr {abs([arrival $iterm] - [dict get $means $port]) <= $end_window_ps}]
+}
+
+# Index of the flop nearest the one at index end among those near the mean
+# (for the tail, also neither the head nor behind a crossing); -1 if there
+# is none
+proc end_substitute {flops end means tail} {
+  set from [flop_center [lindex $flops $end]]
+  set best -1
+  set best_distance inf
+  set i 0
+  foreach flop $flops {
+    if {$i != $end && (!$tail || ($i > 0 && ![crossing_stage $flop]))} {
+      set d [distance $from [flop_center $flop]]
+      if {$d < $best_distance && [near_mean $flop $means]} {
+        set best $i
+        set best_distance $d
+      }
+    }
+    incr i
+  }
+  return $best
+}
+
+proc chain_ends {flops means} {
+  if {![near_mean [lindex $flops 0] $means]} {
+    set i [end_substitute $flops 0 $means 0]
+    if {$i < 1} { error "scan_reorder: no flop of the chain can head it (near its mean)" }
+    set flops [linsert [lreplace $flops $i $i] 0 [lindex $flops $i]]
+  }
+  if {![near_mean [lindex $flops end] $means]} {
+    set i [end_substitute $flops [expr {[llength $flops] - 1}] $means 1]
+    if {$i < 1} {
+      error "scan_reorder: no flop of the chain can end it (near its mean and not behind a crossing)"
+    }
+    set flops [concat [lreplace $flops $i $i] [list [lindex $flops $i]]]
+  }
+  return $flops
+}
+
+# ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
 # Each SI goes straight onto the previous flop's output net. Buffers left
@@ -292,6 +354,7 @@ proc scan_reorder {} {
     if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} { lappend indexes $index }
   }
 
+  set means [flop_means]
   set lines {}
   set summary {}
   foreach index [lsort -integer $indexes] {
@@ -305,7 +368,7 @@ proc scan_reorder {} {
 
     set box [[lindex [[[block] findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
     set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set order [safe_end [tree_order $flops $start]]
+    set order [chain_ends [safe_end [tree_order $flops $start]] $means]
     restitch $order $head $tail
     if {[chain_flops $head] ne $order || [[[lindex $order end] findITerm QN] getNet] ne [$tail getNet]} {
       error "scan_reorder: chain $index is not in the new order after stitching"
@@ -316,9 +379,14 @@ proc scan_reorder {} {
       lappend lines "$index\t$position\t[$flop getName]"
       incr position
     }
-    lappend summary [format "chain %2d  scan_in\[%d\]  %5d flops  %8.0f um  leaf changes %4d (stitched %8.0f um, %4d)" \
+    set offsets {}
+    foreach flop [list [lindex $order 0] [lindex $order end]] {
+      set iterm [$flop findITerm CLK]
+      lappend offsets [expr {[arrival $iterm] - [dict get $means [lindex [clock_source $iterm] 0]]}]
+    }
+    lappend summary [format "chain %2d  scan_in\[%d\]  %5d flops  %8.0f um  leaf changes %4d (stitched %8.0f um, %4d)  ends %+.1f %+.1f ps" \
                        $index $index [llength $order] [chain_length $order] [leaf_changes $order] \
-                       [chain_length $flops] [leaf_changes $flops]]
+                       [chain_length $flops] [leaf_changes $flops] {*}$offsets]
   }
   set file [open $build/reports/scan_chains.tsv w]
   puts $file [join $lines \n]
