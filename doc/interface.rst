@@ -923,8 +923,9 @@ reset only. Each counts every event below, including several in one cycle.
      - ``CNT_ECC_UNCORRECTABLE``
      - uncorrectable error detected in a free-list word, all banks
 
-Expiries are counted one per cycle, so when several grants expire in one cycle
-``CNT_RETRY_EXPIRED`` catches up over the next cycles (up to 3 waiting). A
+``CNT_RETRY_EXPIRED`` counts one expiry per cycle. When several fall in one
+cycle, each expiry still waiting is counted one cycle later than the one before
+it (section 6.3), and at most three wait: an expiry beyond them is not counted. A
 free-list word is checked when it is filled back into a bank's head, so an
 error in a word that stays in the macro is not counted until the word is read.
 After an uncorrectable error the bank may repeat or lose a slot, or grant a
@@ -978,7 +979,8 @@ a free's bank result (section 5.2), ``retry_valid`` rises after edge X
      - ``RESERVED`` and ``STATUS`` bits 15:8
      - E
    * - expiry at E
-     - ``IRQ_STATUS`` bit 2, ``STATUS`` bits 27:16
+     - ``CNT_RETRY_EXPIRED`` (one expiry, none waiting; section 6.2),
+       ``IRQ_STATUS`` bit 2, ``STATUS`` bits 27:16
      - E + 1
 
 7 Interrupts

@@ -703,8 +703,9 @@ section 5.4).
 
 On expiry the reservation and class reservation are released, and the source
 stays flagged and returns to the list tail with its oldest sequence number and
-its count. ``ev_retry_expired`` counts every expiry, those of retried requests
-without a bank included, one per cycle with a backlog of up to 3.
+its count. ``ev_retry_expired`` reports expiries, those of retried requests
+without a bank included, one per cycle; up to 3 wait, and any beyond them are
+not reported.
 
 6 Bank Partition
 ================
