@@ -232,11 +232,14 @@ paths alone has been reported, so the margin that a given skew would leave is
 not known. Inside the block the ``axi_clk`` tree is balanced to ``clk`` at the
 crossing registers. In top 4 it took seven root stages to meet the ``clk``
 registers, which stand at about 648 ps of insertion delay (run record Second
-Full Pass, section 4.1). In top 10's sign-off run the mean clock arrival at
-the port registers is 566.5 ps for ``clk`` (462 registers) and
-530.3 ps for ``axi_clk`` (83) at the slow corner, and 334.6 and
-308.5 ps at the fast corner (run record Core Reset and Abstract Fix,
-section 4).
+Full Pass, section 4.1). In top 11's sign-off run the mean clock arrival at
+the port registers is 566.4 ps for ``clk`` (462 registers) and 530.0 ps for
+``axi_clk`` (83) at the slow corner, and 334.1 and 308.3 ps at the fast
+corner. The sign-off's port skew, the furthest port register from its mean,
+is 43.4 ps in top 11 and 37.9 ps in revised top 8 (limit 58.8 ps). Registers that reach no port are not held to that
+mean: the pop-header registers of ``u_bank3``, behind their clock gate's own
+subtree, take their clock 73.8 to 105.0 ps after it in top 11 (run record
+Scan Chain Ends, section 3).
 
 In ``shift`` mode the constraints generate ``axi_clk`` from ``clk`` by division
 by one, so the chip must drive both pins with the same 100 MHz (10 ns) clock,
@@ -419,7 +422,10 @@ In ``func`` mode ``scan_en`` must be held at 0, and the scan flip-flops then
 load their functional inputs, so the scan ports carry no data. The ASAP7 scan
 flip-flop keeps its setup and hold checks on the scan input, so the
 constraints give the paths from and to the ``clk`` chains' scan ports two
-cycles in ``func`` mode (Ceyhan-RBM Specification, section 14).
+cycles in ``func`` mode (Ceyhan-RBM Specification, section 14). The first and
+last flip-flops of each chain are therefore port registers, and the flow
+gives each chain end to a flip-flop clocked within 20 ps of its clock's mean
+flip-flop arrival at the slow corner, as the tree stage measures it.
 
 8 Power
 =======
@@ -617,31 +623,20 @@ The views have the following limits.
 12 Known Misses
 ===============
 
-In the delivered build (run record Core Reset and Abstract Fix) bank 10,
-revised bank 7 and revised top 7 are SIGNOFF PASS, and top 10 fails one
-item of its clocks check (below). The own checks of both revisions pass.
-The views under ``handoff/`` come from that build, on which the release
-bars have not run. The misses and thin
-margins below are those of this build, and the sign-off pending list holds
-the one that a check reports (top mutant 6).
+In the delivered build (run record Scan Chain Ends) bank 11, top 11, revised
+bank 8 and revised top 8 are SIGNOFF PASS, and the own checks of both
+revisions and the revised outline's exit check pass. The views under
+``handoff/`` come from that build. The release bars passed on both banks of that build and have not run on its tops. The thin margins and misses
+below are those of this build, and the sign-off pending list holds none of
+them (top mutant 6 has a row of the project's own).
 
-* Top 10 fails the sign-off's port-skew item on one register: the port
-  register ``u_admission/u_decide/g_pop_header[3].header_q[52]``, which
-  drives bit 52 of ``u_bank3``'s pop header, takes its clock at 654.6 ps
-  against a mean of 566.5 ps for the top's 462 port registers at the slow
-  corner (88.1 ps, limit 58.8 ps). Every other check of top 10 passes. The
-  base views carry that clock arrival. The revised top passes this item
-  (skew 36.6 ps).
-* Revised top 7's setup margin is +2.1 ps at the slow corner, on the
-  lookup's NACK-pending read of lane 0 (from ``in_header[4]``), and top 10's
-  is +13.4 ps on the same read of lane 1.
-* Top 10's hold is +2.6 ps at the fast corner, from the input port
-  ``free0_valid`` to ``u_free0/free_ready``, so on the base outline the port
-  budgets' hold side of the free inputs has about 3 ps to spare; revised top
-  7's is +3.9 ps inside the block.
+* The setup margins at the slow corner are +22.4 ps on top 11 and +30.9 ps on
+  revised top 8 (top 11 from ``u_admission/u_input/in_header[36]`` to the lookup's class-room register of class 2, revised top 8 from the lookup's ``look_valid[0]`` to ``u_decide/pop_valid[3]``).
+* The hold margins at the fast corner are +3.2 ps on top 11 and +4.1 ps on
+  revised top 8 (top 11 from the input port ``free0_valid`` to ``u_free0/free_ready``, so on the base outline the port budgets' hold side of the free inputs has about 3 ps to spare; revised top 8 inside the block).
 * The revised bank buffers the clock pin of its far SRAM (``u_desc2``) on a
   branch of its own, which the base bank does not; the base bank's port
-  registers are within 12.6 ps without it (bank 10's sign-off run). The two
+  registers are within 12.6 ps without it (bank 11's sign-off run). The two
   revisions' bank trees therefore differ by that one buffer.
 * Top mutant 6 (bit 2 of lane 0's ``update_retried_class`` flip-flop stuck
   at 0) survives all testbench runs, and no proof has decided whether the

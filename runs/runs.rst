@@ -598,6 +598,54 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
      - 47,878
      - 7,068.7
      - 50.75% (banks as macros)
+   * - `Scan Chain Ends`_ bank 11
+     - ``rbm_bank``
+     - base, 110.640 x 129.60 um
+     - ``signoff`` whole, SIGNOFF PASS
+     - +78.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 18,624
+     - 2,767.4
+     - 44.61%
+   * - `Scan Chain Ends`_ revised bank 8
+     - ``rbm_bank``
+     - revised, 110.640 x 110.16 um
+     - ``signoff`` whole, SIGNOFF PASS
+     - +129.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 18,563
+     - 2,746.6
+     - 52.39%
+   * - `Scan Chain Ends`_ top 11
+     - ``rbm_top``
+     - base, 460.80 x 288.00 um
+     - ``signoff`` whole, SIGNOFF PASS
+     - +22.4
+     - 0
+     - +3.2
+     - 6
+     - 0
+     - 47,881
+     - 7,067.5
+     - 50.75% (banks as macros)
+   * - `Scan Chain Ends`_ revised top 8
+     - ``rbm_top``
+     - revised, 460.80 x 244.80 um
+     - ``signoff`` whole, SIGNOFF PASS
+     - +30.9
+     - 0
+     - +4.1
+     - 1
+     - 0
+     - 47,795
+     - 7,084.0
+     - 52.10% (banks as macros)
 
 .. _First Placement of Both Levels (base): first_placement.rst
 .. _Revised Outline Trial (floorplan only): revised_trial.rst
@@ -613,3 +661,4 @@ stage reached (extracted at the final stage, hold at the fast corner). Cells and
 .. _Fourth Release Candidate: candidate4.rst
 .. _Release 1.0: release1.rst
 .. _Core Reset and Abstract Fix: reset_fix.rst
+.. _Scan Chain Ends: scan_ends.rst

@@ -10,91 +10,78 @@ bank partition `rbm_bank` (768 slots and five SRAMs each) under the top
 `rbm_top` (four SRAMs), 24 `fakeram_256x64` macros in all. An AXI4-Lite block on
 the divided `axi_clk` holds watermarks, quotas and counters.
 
-![Top level routed, base outline](runs/img/top10_final.png)
+![Top level routed, base outline](runs/img/top11_final.png)
 
 The picture shows the routed top of the base outline (460.80 x 288.00 um)
-as the flow draws it for top 10: the four banks along the north edge, the
+as the flow draws it for top 11: the four banks along the north edge, the
 top logic in the band below them, the keep-out and the four retry-table
 SRAMs east of it.
 
 ## Status
 
-The latest build is that of commit `f3df91a` (run record Core Reset and
-Abstract Fix). Its revised outline is signed off, and its base top fails one
-sign-off item (below). It removes two defects of Release 1.0 (`f0f5a2d`): a
-register access cut by a short core reset could be answered SLVERR and
-still be made, and the top's abstract obstructed the monitor keep-out on
-M1 to M4. The RTL is frozen at commit `0be946b`, except for the AXI side's
-issue terms, which commit `d7fcd12` changed (Ceyhan-RBM Specification,
-section 12.7). Every figure below comes from that build unless a run is
-named. The release bars have not run on it.
+The delivered build is that of commit `6371dfc` (run record Scan Chain
+Ends): one `make signoff HANDOFF_UPDATE=1`, run from a clean checkout with an
+empty build folder and pinned threads (banks 8 and 6, base top 8, revised
+top 6), from 00:16 to 06:40 UTC on 26 December, every step passed. Its levels are bank 11, top 11,
+revised bank 8 and revised top 8. All four are SIGNOFF PASS. The own checks
+of both revisions pass (253 results each), and so does the revised
+outline's exit check. The RTL is frozen at commit `0be946b`, except for the
+AXI side's issue terms, which commit `d7fcd12` changed (Ceyhan-RBM
+Specification, section 12.7). Every figure below comes from that build
+unless a run is named. Later commits change documents, run records and the
+hand-off views copied from the build, and none of them is read by the build.
+The release bars (`signoff run --release`) ran on both banks of this build
+and passed, and did not run on the tops (see Open below).
 
-The build ran the four steps of `make signoff HANDOFF_UPDATE=1` in a clean
-checkout with an empty build folder, threads pinned (banks 8 and 6, base top
-8, revised top 6), from 17:43 UTC on 25 December. Steps 1 and 2 ran at
-`d7fcd12` and steps 3 and 4 and the exit check at `f3df91a`. The two commits
-differ in the bench, the own checks, their bad inputs and the integration
-notes, none of which steps 1 and 2 read. Its levels are bank 10, top 10,
-revised bank 7 and revised top 7. Bank 10, revised bank 7 and revised top 7
-are SIGNOFF PASS. Top 10 is SIGNOFF FAIL on one item of its clocks check:
-the port register `u_admission/u_decide/g_pop_header[3].header_q[52]` takes
-its clock 88.1 ps after the mean of the top's 462 port registers at the slow
-corner, against a limit of 58.8 ps (71.5 and 62.3 ps at the typical and fast
-corners). Every other check of top 10 passes. The own checks of both
-revisions passed (253 results each).
+- Bank 11 (base outline): 29 checks (setup +78.9 ps, hold +3.9 ps, IR 0.37%,
+  utilization 44.61% against 45%).
+- Revised bank 8: 29 checks (setup +129.6 ps, hold +9.8 ps, IR 0.33%,
+  utilization 52.39% against 53%).
+- Top 11 (base outline): routed with no marker in 176 minutes; 30 checks
+  (setup +22.4 ps, hold +3.2 ps at the fast corner, IR 0.95%, power
+  154.25 mW, 47,881 cells, port skew 43.4 ps against 58.8 ps).
+- Revised top 8: routed with no marker in 179 minutes; 30 checks (setup
+  +30.9 ps, hold +4.1 ps, IR 1.09%, power 154.73 mW, 47,795 cells,
+  port skew 37.9 ps).
 
-- Bank 10 (base outline): 29 checks (setup +78.9 ps, hold +3.9 ps, IR 0.37%,
-  utilization 44.61% against 45%), every figure equal to bank 9's.
-- Revised bank 7: 29 checks (setup +129.6 ps, hold +9.8 ps, IR 0.33%,
-  utilization 52.39% against 53%), every figure equal to revised bank 6's.
-- Top 10 (base outline): routed with no marker in 158 minutes; SIGNOFF FAIL,
-  29 of 30 checks (setup +13.4 ps, hold +2.6 ps at the fast corner, IR
-  0.95%, power 154.24 mW, 47,878 cells).
-- Revised top 7: routed with no marker in 132 minutes; 30 checks (setup +2.1
-  ps, hold +3.9 ps, IR 1.09%, power 154.72 mW, 47,807 cells).
-
-The banks' text views equal the committed ones, since their RTL and flow did
-not change. The tops' netlists differ from Release 1.0's by the fix, so
-their placement and routes differ too. Revised top 7's setup, +2.1 ps from
-`u_admission/u_input/in_header[4]$_DFF_P_/QN` to the lookup's NACK-pending
-read of lane 0, is the thinnest margin of this build (revised top 6: +24.0
-ps). Top 10's hold is +2.6 ps at the fast corner (+13.6 ps typical, +31.9 ps
-slow), against +1.0 ps in Release 1.0.
-
-The base top's lasting route markers were found at the west edge, where
-the supply grid's stacked vias under the first M5 strap pair stand within
-half a micron of the west pins, and at the mouth of the channel between
-`u_bank2` and `u_bank3` (run record Fourth Release Candidate, section 4).
-Top 10's route again spent its last iterations on a few dozen markers
-with about one core busy.
+Every figure of the banks' sign-off runs equals the recorded one of bank 10
+and revised bank 7, and their text views equal the committed ones: the
+flow change moved no bank chain end. The scan chains of each top now begin
+and end at flip-flops clocked within 20 ps of their clock's mean arrival at
+the tree stage, since the sign-off counts them among the port registers
+(run record Scan Chain Ends, section 1). The thinnest margins are the fast-corner holds: +3.2 ps on top 11, from
+the input port `free0_valid` to `u_free0/free_ready`, and +4.1 ps on revised
+top 8, inside the block. The pop-header registers of `u_bank3` take their
+clock up to 105.0 ps after the port-register mean in top 11; they reach no
+port, and their paths meet timing.
 
 The table compares each target of the specification with the figures of
 this build, from the whole `signoff` runs and the own checks, as named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +78.9 ps (base), +129.6 ps (revised), `signoff` | bank 10, revised bank 7 |
-| Hold, fast corner, bank | >= 0 | +3.9 ps (base), +9.8 ps (revised), `signoff` | bank 10, revised bank 7 |
-| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +13.4 ps (base), +2.1 ps (revised), `signoff`; flat timing +13.4 ps and +2.1 ps | top 10, revised top 7 |
-| Hold, fast corner, top | >= 0 | +2.6 ps (base), +3.9 ps (revised), `signoff`; flat timing +3.9 ps and +3.9 ps | top 10, revised top 7 |
-| Slew, both levels | Liberty limits | none over (`signoff` electrical at all four levels; ECO stage worst 99.5% and 93.6% at the tops) | bank 10, top 10, revised bank 7, revised top 7 |
-| Routing | no overflow, no marker | 0 markers at all four levels; global route left 6 (top 10) and 1 (revised top 7) overflow on M4, which the detailed route cleared | flow reports |
+| Core period, slow corner, bank | 1,176 ps, WNS >= 0 | +78.9 ps (base), +129.6 ps (revised), `signoff` | bank 11, revised bank 8 |
+| Hold, fast corner, bank | >= 0 | +3.9 ps (base), +9.8 ps (revised), `signoff` | bank 11, revised bank 8 |
+| Core period, slow corner, top | 1,176 ps, WNS >= 0 | +22.4 ps (base), +30.9 ps (revised), `signoff`; flat timing +22.4 ps and +30.9 ps | top 11, revised top 8 |
+| Hold, fast corner, top | >= 0 | +3.2 ps (base), +4.1 ps (revised), `signoff`; flat timing +3.9 ps and +4.1 ps | top 11, revised top 8 |
+| Slew, both levels | Liberty limits | none over (`signoff` electrical at all four levels; ECO stage worst 96.8% and 97.4% at the tops) | bank 11, top 11, revised bank 8, revised top 8 |
+| Routing | no overflow, no marker | 0 markers at all four levels; global route left 6 (top 11) and 1 (revised top 8) overflow on M4, which the detailed route cleared | flow reports |
 | Admissions per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Frees per cycle | 2.0 | 2.0 | bench `+test=workload` |
 | Request to grant or NACK | <= 8 cycles | 6 cycles | bench `+test=workload` |
-| Partition utilization, base / revised | 45% / 53% | 44.61% / 52.39% routed | `signoff` size, bank 10, revised bank 7 |
+| Partition utilization, base / revised | 45% / 53% | 44.61% / 52.39% routed | `signoff` size, bank 11, revised bank 8 |
 | Channels between partitions | <= 10 um | 6.000 um between banks, 1.968 um inside the bank, both revisions | own channel check |
-| SLVT share, bank / top | <= 32% | 13.92% / 17.87% (bank 10, top 10), 13.97% / 17.77% (revised bank 7, revised top 7) | own SLVT check |
-| Static IR drop, bank / top | 1.0% / 1.5% | bank 0.37% (base), 0.33% (revised); top 0.95% (top 10, 6.66 mV), 1.09% (revised top 7, 7.62 mV) | `signoff` ir |
+| SLVT share, bank / top | <= 32% | 13.92% / 17.86% (bank 11, top 11), 13.97% / 17.77% (revised bank 8, revised top 8) | own SLVT check |
+| Static IR drop, bank / top | 1.0% / 1.5% | bank 0.37% (base), 0.33% (revised); top 0.95% (top 11, 6.66 mV), 1.09% (revised top 8, 7.62 mV) | `signoff` ir |
 | Layers | M1-M6 bank, M1-M7 top | pass `signoff` routing at all four levels | `signoff` |
-| Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear of cells and of M1-M4 shapes on top 10 and revised top 7, and open over the box in both tops' abstracts | own keep-out check, exit check |
+| Keep-out 24 x 24 um at (0.35W, 0.30H) | clear of cells, M1-M4 blocked | clear of cells and of M1-M4 shapes on top 11 and revised top 8, and open over the box in both tops' abstracts | own keep-out check, exit check |
 | Scan chains | <= 1,000 flops (top), axi_clk alone | scan shift passes through all chains of both levels of both revisions | own scan-shift check |
 | Mutants caught, each level | 85% of 30 drawn, 70% of 20 control | bank 100% and 100%; top 96.7% (29 of 30) and 100% (the survivor has a pending row) | `signoff` mutants, all four levels |
 | Coverage, bank / top | 90% lines and branches | bank 100% lines and branches, top 99.6% lines and 99.0% branches (`signoff` coverage) | all four levels |
-| Revised pins and keep-out | N, E, W pins unchanged | 500 pins unchanged in chip coordinates, keep-out clear and open in the abstracts (exit check passes) | top 10, revised top 7 |
+| Revised pins and keep-out | N, E, W pins unchanged | 500 pins unchanged in chip coordinates, keep-out clear and open in the abstracts (exit check passes) | top 11, revised top 8 |
 
-Power of the bank is 30.08 mW in the workload run (bank 10 `signoff`), top
-10's is 154.24 mW and revised top 7's 154.72 mW. The SRAMs are modelled by a
+Power of the bank is 30.08 mW in the workload run (bank 11 `signoff`), top
+11's is 154.25 mW and revised top 8's 154.73 mW. The SRAMs are modelled by a
 typical view only, so timing and power across them are estimates.
 
 ## Closed and open
@@ -103,32 +90,30 @@ Closed: the specification with its review table, the two Murphi models
 (`make model`), the RTL (frozen but for the core-reset fix), the
 self-checking bench with a runner that shows each planted fault caught
 (`make own-bench-faults`), the constraints of both modes, the outline at
-RTL freeze, the flow of both levels through GDS, the sign-off of bank 10,
-revised bank 7 and revised top 7, the own checks of both revisions and the
-revised outline's exit check, the revised outline's hand-off views from
-this build (the top's abstract open over the keep-out box on the implant
-layers and M1 to M4), the core-reset rule for register accesses (a bench sweep of 354
-accesses across two- and three-cycle resets, and a bad input that restores
-the defect), and the interface specification's port timing (register
-timing table, retry issue and match edges, the returns of frees and
-expiries, the expiry bound).
+RTL freeze, the flow of both levels through GDS, the sign-off of both
+levels of both revisions by one `make signoff` run, the own checks of both
+revisions and the revised outline's exit check, the hand-off views of both
+revisions from this build (the top's abstract open over the keep-out box
+on the implant layers and M1 to M4), the core-reset rule for register
+accesses (a bench sweep of 354 accesses across two- and three-cycle
+resets, and a bad input that restores the defect), and the interface
+specification's port timing (register timing table, retry issue and match
+edges, the returns of frees and expiries, the expiry bound).
 
-No ECO or metal-change script was written for the two defects: both
-revisions were built again from the RTL and flow.
+No ECO or metal-change script was written for this build: both revisions
+were built again from the RTL and flow.
 
 Open, each listed in `signoff/pending` where a check reports it:
 
-- Top 10 is SIGNOFF FAIL on the port skew of one register (88.1 ps against
-  58.8 ps, run record Core Reset and Abstract Fix, section 4). Its cause
-  was not read, no ECO was made, and the base outline's committed views
-  come from this failing top. The base outline is therefore not signed
-  off at this commit; Release 1.0's base views are signed off but carry
-  the two defects.
-- The release bars have not run on this build, so no release follows it
-  yet.
-- `make signoff` has not run as one command from an empty folder to its
-  end in one piece: this build ran its steps as two commands, with the
-  checkout moved between them, and Release 1.0's was split by a stop.
+- The release bars have not run on the tops of this build, for lack of
+  time: a top's release run takes 72 to 87 minutes (run record Release
+  1.0). Both banks passed them (`signoff run --release`, record 19 of 19
+  each), so no release follows this build yet; Release 1.0 (`f0f5a2d`)
+  stays the last release.
+- `CNT_RETRY_EXPIRED` lets at most three expiries wait to be counted, and
+  one beyond them is not counted (Interface Specification, section 6.2).
+  This was found by reading the RTL; no bench test brings so many expiries
+  together, and no run has shown whether the ports can reach it.
 - The west-edge via stacks hold the base top's route for about 40 minutes
   with one core busy: a grid change would clear them, but it moves the
   north and south M5 pins and needs another whole build.
