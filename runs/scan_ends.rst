@@ -21,10 +21,10 @@ registers. Top 10's chain record (``reports/scan_chains.tsv`` of its tree
 stage) has ``g_pop_header[3].header_q[52]`` at position 0 of chain 15. The
 tree stage stitches each chain again by walking the built clock tree from
 its ``scan_in`` pin, and takes the first flip-flop that the walk reaches,
-whatever its clock arrival. Top 10's new netlist and placement gave it
-other chain ends than top 9's, and one of them was this register. (The
-sign-off counted 462 port registers in top 10 and 458 in top 9; which
-registers make the difference was not read.)
+whatever its clock arrival; in top 10 the walk from ``scan_in[15]`` reached
+this register first. (The sign-off counted 462 port registers in top 10 and
+458 in top 9; top 9's chain ends and the registers that make the
+difference were not read.)
 
 All 64 pop-header registers of ``u_bank3`` in top 10 sit behind their
 clock gate (``g_pop_header[3].u_gate``), whose gated net the tree builder
@@ -33,7 +33,9 @@ gave a subtree of its own with three ``BUFx12`` levels and a leaf buffer
 after the port-register mean at the slow corner (55.1 to 74.6 typical,
 46.0 to 64.1 fast); those of the other banks lie within 22.2 ps. None of
 them is a port register except the chain end, so only that one was held
-to the mean.
+to the mean. Their late clock comes from the gate's subtree, not from a
+balance to the bank's clock pin as run record Core Reset and Abstract Fix,
+section 4, supposed.
 
 The tree stage (``flow/tcl/scan_reorder.tcl``) now gives each chain end to
 a flip-flop that takes its clock within 20 ps of its clock's mean flip-flop
@@ -56,11 +58,11 @@ saved nothing.
 Both revisions were built by one ``make signoff HANDOFF_UPDATE=1`` at commit
 ``6371dfc``, in a clean checkout with an empty build folder, threads pinned
 (base bank 8, revised bank 6, base top 8, revised top 6), from 00:16 UTC on
-26 December to 06:40 (6 hours 23 minutes), every step passed (exit 0). The levels are named bank 11, top 11, revised bank 8
-and revised top 8.
+26 December to 06:40 (6 hours 23 minutes), and every step passed (exit 0).
+The levels are named bank 11, top 11, revised bank 8 and revised top 8.
 
 The banks repeat bank 10 and revised bank 7: the new rule found every bank
-chain end within 20 ps of the mean (offsets -2.3 to +9.3 ps in the base
+chain end within 20 ps of the mean (offsets -2.4 to +9.3 ps in the base
 bank, -11.9 to +0.5 ps in the revised one) and kept every chain's order,
 every figure of their sign-off runs equals the recorded one, and their
 text views equal the committed ones (only the manifests' GDS and SPEF
